@@ -76,6 +76,11 @@ dict for {name iterms} $pins_of {
 }
 global_connect
 detailed_placement
+
+# Chains were stitched by place before the tree existed; they now run one
+# clock leaf at a time, which leaves hold buffers only where a chain steps
+# from one leaf to the next.
+source $::env(RSC_FLOW_DIR)/common/scan_restitch.tcl
 estimate_parasitics -placement
 
 # The SDC gives port delays from the registers' mean clock arrival once the
@@ -84,9 +89,8 @@ set ::clock_tree_built 1
 read_sdc $::env(RSC_FLOW_SDC)
 source $::env(RSC_FLOW_DIR)/common/report_corners.tcl
 
-# Setup and hold repair at both corners. Every scan input is a hold path
-# from its neighbour, and the tree spreads by about 60 ps at FF, so hold
-# takes about one buffer a flop, over the resizer's default cap of 20%.
+# Setup and hold repair at both corners. The cap on hold buffers stays at
+# 40% of the instances, as before the chains followed the tree.
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -3,7 +3,12 @@
 # ends on a first stage and no first stage feeds anything but its second.
 
 set block [ord::get_db_block]
+# chains by clock, as scan_in/scan_out port indices; the level's config.mk
+# gives them (the partition's default: four clk chains, one ring_clk chain)
 set chains_per_clock {clk {0 1 2 3} ring_clk {4}}
+if {[info exists ::env(RSC_SCAN_CHAINS)]} {
+    set chains_per_clock $::env(RSC_SCAN_CHAINS)
+}
 
 source $::env(RSC_FLOW_DIR)/common/scan_trace.tcl
 
