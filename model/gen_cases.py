@@ -520,6 +520,9 @@ def errors():
         # the smallest QUIC packets back to back, between segments of their flows
         for k in range(60):
             s.quic(g if k % 3 else d, 64 if k % 2 else 256)
+        # passing frames whose last beats hold 1 to 32 bytes
+        for k in range(32):
+            s.plain(p, 97 + k, "udp")
         # one-beat frames on port 3 carry its sequence number past 16384, with a batch on either side
         if p == 3:
             s.quic(e, 300)
@@ -738,7 +741,20 @@ def sweeper():
         s.event(p, "age")
         # one more batch per port ages with SWEEP at 1
         s.quic(flows[p][3], 300, ipv6=p >= 2, wait_token=2)
-    s.tokens = 2
+        # 23 batches age behind a long frame that a host-write hold keeps in the egress, so their
+        # closes take every op-close entry and an install has to wait
+        aging = flows[p][:3] + flows[p][4:]
+        for k, f in enumerate(aging):
+            s.quic(f, 300, ipv6=p >= 2, wait_token=3 if k == 0 else 0)
+        s.event(p, "age", [f.index for f in aging])
+        s.plain(p, 2000, "udp", wait_token=4)
+        # three batches age while a short frame waits in the top behind a host-write hold, so the
+        # last close waits at the partition with nothing else left to do
+        for k in range(4, 7):
+            s.quic(flows[p][k], 300, ipv6=p >= 2, wait_token=5 if k == 4 else 0)
+        s.event(p, "age", [f.index for f in flows[p][4:7]])
+        s.plain(p, 64, "udp", wait_token=6)
+    s.tokens = 6
     s.write()
 
 

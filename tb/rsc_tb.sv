@@ -828,17 +828,7 @@ module rsc_tb;
       end
     join_none
     repeat (3) @(negedge ring_clk);
-    $display("ring reset at cycle %0d", cycle);
-    ring_dropped = 1'b1;
-    ring_rst_n = 1'b0;
-    ring_waiting = 1'b0;
-    repeat (2) @(negedge ring_clk);
-    ring_dropped = 1'b0;
-    for (int n = 0; n <= 4; n++) begin
-      for (int i = 0; i < 6; i++) begin
-        stage_cache[n][i] = '0;
-      end
-    end
+    start_ring_reset();
 
     // this request is offered during the reset, so it goes in on the first ready cycle
     fork
@@ -865,9 +855,26 @@ module rsc_tb;
     check_counters(0);
   endtask
 
+  // asserts ring_rst_n and forgets the word in flight and the staging registers
+  task automatic start_ring_reset;
+    $display("ring reset at cycle %0d", cycle);
+    ring_dropped = 1'b1;
+    ring_rst_n = 1'b0;
+    ring_waiting = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_dropped = 1'b0;
+    for (int n = 0; n <= 4; n++) begin
+      for (int i = 0; i < 6; i++) begin
+        stage_cache[n][i] = '0;
+      end
+    end
+  endtask
+
   task automatic run_sweeper;
     int stalled [4];
     int fastest [4];
+    int plug [4];
+    logic [31:0] data;
     sweep_value = 2;
     age_bound_check = 1'b1;
     release_delay = '{100, 700};
@@ -893,10 +900,86 @@ module rsc_tb;
       write_sweep(p, 1);
     end
     token_done[2] = 1'b1;
+    wait_phase(3);
+    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
+
+    // Batches of 23 flows per port age behind a long frame that the host holds in the egress.
+    // Their closes take every op-close entry, so an install to partition 0 waits in the core while
+    // a ring reset drops its response, and the next access there must wait for it to finish.
+    age_bound_check = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      plug[p] = first_waiting(p, 4);
+    end
+    token_done[3] = 1'b1;
+    wait_out(plug);
+    hw_hold = '{1'b1, 1'b1};
+    token_done[4] = 1'b1;
+    repeat (4 * SWEEP_VISITS * slowest_sweep() + AGE_MARGIN) @(negedge clk);
+    fork
+      begin
+        int kind;
+        logic [31:0] rdata;
+        ring_access(1, INSTALL, 1'b1, {23'd0, 1'b1, 8'(free_index(1))}, kind, rdata);
+        if (kind != KIND_DROPPED) begin
+          error("install held in the core across the ring reset was answered");
+        end
+      end
+    join_none
+    repeat (12) @(negedge ring_clk);
+    start_ring_reset();
+
+    // The write reaches partition 0 about 15 ring cycles after the reset ends, so it waits there
+    // until the hold ends and the install goes in.
+    fork
+      begin
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        repeat (40) @(negedge ring_clk);
+        hw_hold = '{1'b0, 1'b0};
+      end
+    join_none
+    ring_write(1, UDP_PORT, 32'd4433);
+    ring_read(1, UDP_PORT, data);
+    if (data[15:0] != 16'd4433) begin
+      error($sformatf("UDP_PORT of partition 0 reads %0d after a write behind the held install", data));
+    end
+    ring_write(1, UDP_PORT, 32'd443);
+    wait_phase(5);
+    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
+
+    // Three batches per port age while a short frame waits in the top behind a host-write hold.
+    // The completion path takes two of their closes, and the third waits at a partition that has
+    // nothing else to do. Each must reach the host exactly once when the hold ends.
+    for (int p = 0; p < 4; p++) begin
+      plug[p] = first_waiting(p, 6);
+    end
+    token_done[5] = 1'b1;
+    wait_out(plug);
+    hw_hold = '{1'b1, 1'b1};
+    token_done[6] = 1'b1;
+    repeat (4 * SWEEP_VISITS * slowest_sweep() + AGE_MARGIN) @(negedge clk);
+    hw_hold = '{1'b0, 1'b0};
     drain();
     wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
     check_counters(0);
   endtask
+
+  // a flow index of the node that no install of the test case uses
+  function automatic int free_index(input int node);
+    bit used [256];
+    used = '{default: 1'b0};
+    for (int i = 0; i < install_total; i++) begin
+      if (installs[i].node == node) begin
+        used[installs[i].index] = 1'b1;
+      end
+    end
+    for (int index = 0; index < 256; index++) begin
+      if (!used[index]) begin
+        return index;
+      end
+    end
+    return 0;
+  endfunction
 
   function automatic int first_waiting(input int port, input int token);
     for (int i = 0; i < list_size[epoch_now][port]; i++) begin

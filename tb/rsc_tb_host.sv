@@ -419,7 +419,7 @@ module rsc_tb_host (
     end
 
     // long host stalls, with single-cycle gaps in between
-    if (!outputs_judged) begin
+    if (!outputs_judged || hw_hold[pair]) begin
       hw_tready = 1'b0;
     end else if (hw_stall_enable[pair]) begin
       if (stall_left > 0) begin

@@ -101,6 +101,7 @@ package rsc_tb_pkg;
 
   // host side
   bit hw_stall_enable [2];
+  bit hw_hold [2];
   bit cpl_stall [2];
   bit release_hold [2];
   int release_delay [2];
@@ -371,6 +372,7 @@ package rsc_tb_pkg;
     end
     for (int q = 0; q < 2; q++) begin
       hw_stall_enable[q] = 1'b0;
+      hw_hold[q] = 1'b0;
       cpl_stall[q] = 1'b0;
       release_hold[q] = 1'b0;
       release_delay[q] = 100;
