@@ -27,7 +27,8 @@ SCAN_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT RVT
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*)))
 
 # Cell models come from Liberty. Clock gates have no function there, so
-# the clock gate is the four-state model of the reset check.
+# each clock gate in the netlist gets the four-state model of the reset
+# check under its own name.
 .PHONY: scan-sim-rsc_port
 scan-sim-rsc_port:
 	@mkdir -p $(SCAN_SIM)
@@ -36,8 +37,12 @@ scan-sim-rsc_port:
 		openroad -exit -no_init -no_splash -threads 1 tests/scan/scan_netlist.tcl | tee $(SCAN_SIM)/netlist.log
 	@echo "yosys: cell models from $(words $(SCAN_LIBERTY)) Liberty files"
 	@yosys -q -l $(SCAN_SIM)/cells.log -p '$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_SIM)/cells.v'
+	@rm -f $(SCAN_SIM)/gate_*.sv
+	@for gate in $$(grep -o '^ *ICGx[0-9]*_ASAP7_75t_[A-Z]*' $(SCAN_NETLIST) | sort -u); do \
+		sed "s/ICGx1_ASAP7_75t_R/$$gate/" tb/xcheck/ICGx1_ASAP7_75t_R.sv > $(SCAN_SIM)/gate_$$gate.sv; \
+	done
 	iverilog -g2012 -s scan_shift_tb -o $(SCAN_SIM)/shift.vvp tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_SIM)/cells.v \
-		tb/xcheck/ICGx1_ASAP7_75t_R.sv models/fakeram_256x64.sv models/fakeregfile_64x64.sv > $(SCAN_SIM)/compile.log 2>&1 \
+		$(SCAN_SIM)/gate_*.sv models/fakeram_256x64.sv models/fakeregfile_64x64.sv > $(SCAN_SIM)/compile.log 2>&1 \
 		|| { cat $(SCAN_SIM)/compile.log; exit 1; }
 	timeout 600 vvp -n $(SCAN_SIM)/shift.vvp +chains=$(SCAN_SIM)/chains.txt | tee $(SCAN_SIM)/shift.log
 	grep -q '^PASS scan shift' $(SCAN_SIM)/shift.log
