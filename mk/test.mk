@@ -20,5 +20,8 @@ function-rsc_port:
 early-rsc_port: ci-flow
 	signoff run signoff/rsc_port.toml --early $(call results,rsc_port)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_rsc_port_early
 
-early-rsc_top: synth-rsc_top
+# CI synthesises the top against the placed partition's views, since the
+# routed partition takes hours.
+early-rsc_top: ci-flow
+	$(MAKE) --no-print-directory synth-rsc_top ABSTRACT_SOURCE=3_place
 	signoff run signoff/rsc_top.toml --early $(call results,rsc_top)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_rsc_top_early

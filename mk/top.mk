@@ -1,5 +1,5 @@
-# Top level: the partition's abstract, then rsc_top through placement. The
-# top has rules of its own, because its synthesis reads the abstract.
+# Top level: the partition's abstract, then rsc_top from synthesis to GDS.
+# The top has rules of its own, because its synthesis reads the abstract.
 
 TOP_CORES := 4
 TOP := $(FLOW_BUILD)/rsc_top
@@ -7,11 +7,26 @@ TOP_STAMPS := $(TOP)/stamps
 ABSTRACT := $(FLOW_BUILD)/rsc_port_abstract
 ABSTRACT_CORNERS := slow typical fast
 
-# Views from the placed partition, until it is routed (6_final).
-ABSTRACT_SOURCE ?= 3_place
-PORT_DATABASE := $(call results,rsc_port)/$(ABSTRACT_SOURCE).odb
+# The partition may come from another work area (PORT_BUILD), and its views
+# from any stage with a database. The routed partition is read with its
+# SPEF, so the views carry its clock tree.
+PORT_BUILD ?= $(FLOW_BUILD)
+ABSTRACT_SOURCE ?= 6_final
+PORT_RESULTS := $(PORT_BUILD)/rsc_port/results/asap7/rsc_port/base
+PORT_DATABASE := $(PORT_RESULTS)/$(ABSTRACT_SOURCE).odb
+PORT_SPEF := $(wildcard $(PORT_RESULTS)/$(ABSTRACT_SOURCE).spef)
+port_stage = $(patsubst $(ABSTRACT_SOURCE):%,%,$(filter $(ABSTRACT_SOURCE):%,3_place:place 4_cts:cts 5_1_grt:global_route 6_final:final))
+
+# Built here, the partition is brought up to date first; from elsewhere,
+# its database must exist.
+ifeq ($(PORT_BUILD),$(FLOW_BUILD))
+PORT_READY := $(FLOW_BUILD)/rsc_port/stamps/$(port_stage).done
+else
+PORT_READY := $(PORT_DATABASE)
+endif
 
 export RSC_ABSTRACT_DIR := $(ABSTRACT)
+export RSC_PORT_GDS := $(PORT_RESULTS)/6_final.gds
 
 top_orfs = $(call orfs,rsc_top) NUM_CORES=$(TOP_CORES)
 
@@ -24,17 +39,23 @@ $(1): FORCE $(KIT)/kit.mk $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(@F): inputs changed"; fi
 endef
 
-# partition abstract
-$(eval $(call top_inputs,$(ABSTRACT)/stamps/abstract.inputs,$(PORT_DATABASE) flow/common/write_abstract.tcl \
-	flow/rsc_port/config.mk constraints/rsc_port.flow.sdc constraints/rsc_port.sdc))
-$(ABSTRACT)/stamps/abstract.inputs: $(FLOW_BUILD)/rsc_port/stamps/place.done
+# partition abstract, one corner a session
+$(eval $(call top_inputs,$(ABSTRACT)/stamps/abstract.inputs,$(PORT_DATABASE) $(PORT_SPEF) flow/common/write_abstract.tcl \
+	flow/common/open_design.tcl flow/rsc_port/config.mk constraints/rsc_port.flow.sdc constraints/rsc_port.sdc))
+$(ABSTRACT)/stamps/abstract.inputs: $(PORT_READY)
 
-$(ABSTRACT)/stamps/abstract.done: $(ABSTRACT)/stamps/abstract.inputs $(FLOW_BUILD)/rsc_port/stamps/place.done
+$(ABSTRACT)/stamps/abstract.done: $(ABSTRACT)/stamps/abstract.inputs $(PORT_READY)
 	for corner in $(ABSTRACT_CORNERS); do \
 		$(call orfs,rsc_port) WORK_HOME=$(ABSTRACT) NUM_CORES=$(TOP_CORES) run \
 			RUN_SCRIPT=flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 			RSC_DATABASE=$(PORT_DATABASE) RSC_CORNER=$$corner || exit 1; \
 	done
+	touch $@
+
+# mean register latency inside the partition, for the top's tree
+$(ABSTRACT)/stamps/latency.done: $(ABSTRACT)/stamps/abstract.done flow/rsc_top/port_latency.tcl
+	$(call orfs,rsc_port) WORK_HOME=$(ABSTRACT) NUM_CORES=$(TOP_CORES) run \
+		RUN_SCRIPT=flow/rsc_top/port_latency.tcl RUN_LOG_NAME_STEM=latency RSC_DATABASE=$(PORT_DATABASE)
 	touch $@
 
 .PHONY: abstract-rsc_port
@@ -48,8 +69,15 @@ $(eval $(call top_inputs,$(TOP_STAMPS)/synth.inputs,$(call rtl_files,rsc_top) fl
 $(TOP_STAMPS)/synth.inputs: $(ABSTRACT)/stamps/abstract.done
 $(eval $(call top_inputs,$(TOP_STAMPS)/floorplan.inputs,flow/rsc_top/floorplan.tcl flow/rsc_top/macros.tcl \
 	flow/rsc_top/pdn.tcl flow/common/scan_swap.tcl flow/common/scan_trace.tcl flow/common/check_supplies.tcl,$(TOP_STAMPS)/synth.inputs))
-$(eval $(call top_inputs,$(TOP_STAMPS)/global_place.inputs,flow/rsc_top/pins.tcl flow/common/connect_supplies.tcl,$(TOP_STAMPS)/floorplan.inputs))
+$(eval $(call top_inputs,$(TOP_STAMPS)/global_place.inputs,flow/rsc_top/pins.tcl flow/common/scan_stitch.tcl \
+	flow/common/scan_trace.tcl flow/rsc_top/detours.tcl flow/common/connect_supplies.tcl,$(TOP_STAMPS)/floorplan.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/place.inputs,flow/common/place_repair.tcl,$(TOP_STAMPS)/global_place.inputs))
+$(eval $(call top_inputs,$(TOP_STAMPS)/cts.inputs,flow/rsc_top/detach_sram_clocks.tcl flow/rsc_top/cts_balance.tcl flow/common/cts_repair.tcl \
+	flow/common/scan_restitch.tcl flow/common/scan_trace.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/place.inputs))
+$(eval $(call top_inputs,$(TOP_STAMPS)/global_route.inputs,flow/common/report_corners.tcl,$(TOP_STAMPS)/cts.inputs))
+$(eval $(call top_inputs,$(TOP_STAMPS)/route.inputs,flow/rsc_top/config.mk,$(TOP_STAMPS)/global_route.inputs))
+$(eval $(call top_inputs,$(TOP_STAMPS)/final.inputs,flow/rsc_top/final_layers.tcl flow/common/final_timing.tcl \
+	$(wildcard $(RSC_PORT_GDS)),$(TOP_STAMPS)/route.inputs))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 	$(top_orfs) do-yosys-canonicalize do-yosys do-1_synth
@@ -68,11 +96,34 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs $(TOP_STAMPS)/global_place.
 	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-.PHONY: synth-rsc_top floorplan-rsc_top global-place-rsc_top place-rsc_top timing-rsc_top constraints-rsc_top
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done $(ABSTRACT)/stamps/latency.done
+	$(top_orfs) do-4_1_cts do-4_cts
+	touch $@
+
+$(TOP_STAMPS)/global_route.done: $(TOP_STAMPS)/global_route.inputs $(TOP_STAMPS)/cts.done
+	$(top_orfs) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.inputs $(TOP_STAMPS)/global_route.done
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# filled database, extracted timing, final netlist and the GDS with the
+# partition's own merged in
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/route.done
+	$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+.PHONY: synth-rsc_top floorplan-rsc_top global-place-rsc_top place-rsc_top cts-rsc_top global-route-rsc_top
+.PHONY: route-rsc_top final-rsc_top timing-rsc_top constraints-rsc_top
 synth-rsc_top: $(TOP_STAMPS)/synth.done
 floorplan-rsc_top: $(TOP_STAMPS)/floorplan.done
 global-place-rsc_top: $(TOP_STAMPS)/global_place.done
 place-rsc_top: $(TOP_STAMPS)/place.done
+cts-rsc_top: $(TOP_STAMPS)/cts.done
+global-route-rsc_top: $(TOP_STAMPS)/global_route.done
+route-rsc_top: $(TOP_STAMPS)/route.done
+final-rsc_top: $(TOP_STAMPS)/final.done
 
 # placed timing at SS in functional mode
 timing-rsc_top: place-rsc_top

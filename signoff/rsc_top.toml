@@ -1,10 +1,316 @@
 include = "signoff/rsc_top.limits.toml"
 design = "designs/rsc_top.json"
 
+# work areas of the top (with the partition's views) and of the partition
+[vars]
+flow = "build/flow"
+port_flow = "build/flow"
+
 [files]
-synth = "build/flow/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
-odb = "build/flow/rsc_top/results/asap7/rsc_top/base/6_final.odb"
-gds = "build/flow/rsc_top/results/asap7/rsc_top/base/6_final.gds"
+synth = "$flow/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
+odb = "$flow/rsc_top/results/asap7/rsc_top/base/6_final.odb"
+gds = "$flow/rsc_top/results/asap7/rsc_top/base/6_final.gds"
+
+# Bump map on M9, printed by flow/rsc_top/bumps.tcl from the routed
+# database. The top's 2% of static drop is fed from six rows of bumps 30 um
+# apart, VDD and VSS rows in turn. Along a row the bumps stand 43.2 um apart
+# on every second M9 strap of their net, and the VSS rows are set off by one
+# strap pair. That gives each rail one bump per 2,600 um2 (a 51 um square
+# pitch), and neighbouring bumps stand 35 um apart. M9 is thin, so each 16 um
+# pad feeds its strap at three points 6 um apart.
+[power]
+sources.VDD = [
+  ["M9", 8.280, 10.260],
+  ["M9", 8.280, 16.260],
+  ["M9", 8.280, 22.260],
+  ["M9", 51.480, 10.260],
+  ["M9", 51.480, 16.260],
+  ["M9", 51.480, 22.260],
+  ["M9", 94.680, 10.260],
+  ["M9", 94.680, 16.260],
+  ["M9", 94.680, 22.260],
+  ["M9", 137.880, 10.260],
+  ["M9", 137.880, 16.260],
+  ["M9", 137.880, 22.260],
+  ["M9", 181.080, 10.260],
+  ["M9", 181.080, 16.260],
+  ["M9", 181.080, 22.260],
+  ["M9", 224.280, 10.260],
+  ["M9", 224.280, 16.260],
+  ["M9", 224.280, 22.260],
+  ["M9", 267.480, 10.260],
+  ["M9", 267.480, 16.260],
+  ["M9", 267.480, 22.260],
+  ["M9", 310.680, 10.260],
+  ["M9", 310.680, 16.260],
+  ["M9", 310.680, 22.260],
+  ["M9", 353.880, 10.260],
+  ["M9", 353.880, 16.260],
+  ["M9", 353.880, 22.260],
+  ["M9", 397.080, 10.260],
+  ["M9", 397.080, 16.260],
+  ["M9", 397.080, 22.260],
+  ["M9", 440.280, 10.260],
+  ["M9", 440.280, 16.260],
+  ["M9", 440.280, 22.260],
+  ["M9", 483.480, 10.260],
+  ["M9", 483.480, 16.260],
+  ["M9", 483.480, 22.260],
+  ["M9", 526.680, 10.260],
+  ["M9", 526.680, 16.260],
+  ["M9", 526.680, 22.260],
+  ["M9", 569.880, 10.260],
+  ["M9", 569.880, 16.260],
+  ["M9", 569.880, 22.260],
+  ["M9", 613.080, 10.260],
+  ["M9", 613.080, 16.260],
+  ["M9", 613.080, 22.260],
+  ["M9", 656.280, 10.260],
+  ["M9", 656.280, 16.260],
+  ["M9", 656.280, 22.260],
+  ["M9", 8.280, 70.260],
+  ["M9", 8.280, 76.260],
+  ["M9", 8.280, 82.260],
+  ["M9", 51.480, 70.260],
+  ["M9", 51.480, 76.260],
+  ["M9", 51.480, 82.260],
+  ["M9", 94.680, 70.260],
+  ["M9", 94.680, 76.260],
+  ["M9", 94.680, 82.260],
+  ["M9", 137.880, 70.260],
+  ["M9", 137.880, 76.260],
+  ["M9", 137.880, 82.260],
+  ["M9", 181.080, 70.260],
+  ["M9", 181.080, 76.260],
+  ["M9", 181.080, 82.260],
+  ["M9", 224.280, 70.260],
+  ["M9", 224.280, 76.260],
+  ["M9", 224.280, 82.260],
+  ["M9", 267.480, 70.260],
+  ["M9", 267.480, 76.260],
+  ["M9", 267.480, 82.260],
+  ["M9", 310.680, 70.260],
+  ["M9", 310.680, 76.260],
+  ["M9", 310.680, 82.260],
+  ["M9", 353.880, 70.260],
+  ["M9", 353.880, 76.260],
+  ["M9", 353.880, 82.260],
+  ["M9", 397.080, 70.260],
+  ["M9", 397.080, 76.260],
+  ["M9", 397.080, 82.260],
+  ["M9", 440.280, 70.260],
+  ["M9", 440.280, 76.260],
+  ["M9", 440.280, 82.260],
+  ["M9", 483.480, 70.260],
+  ["M9", 483.480, 76.260],
+  ["M9", 483.480, 82.260],
+  ["M9", 526.680, 70.260],
+  ["M9", 526.680, 76.260],
+  ["M9", 526.680, 82.260],
+  ["M9", 569.880, 70.260],
+  ["M9", 569.880, 76.260],
+  ["M9", 569.880, 82.260],
+  ["M9", 613.080, 70.260],
+  ["M9", 613.080, 76.260],
+  ["M9", 613.080, 82.260],
+  ["M9", 656.280, 70.260],
+  ["M9", 656.280, 76.260],
+  ["M9", 656.280, 82.260],
+  ["M9", 8.280, 130.260],
+  ["M9", 8.280, 136.260],
+  ["M9", 8.280, 142.260],
+  ["M9", 51.480, 130.260],
+  ["M9", 51.480, 136.260],
+  ["M9", 51.480, 142.260],
+  ["M9", 94.680, 130.260],
+  ["M9", 94.680, 136.260],
+  ["M9", 94.680, 142.260],
+  ["M9", 137.880, 130.260],
+  ["M9", 137.880, 136.260],
+  ["M9", 137.880, 142.260],
+  ["M9", 181.080, 130.260],
+  ["M9", 181.080, 136.260],
+  ["M9", 181.080, 142.260],
+  ["M9", 224.280, 130.260],
+  ["M9", 224.280, 136.260],
+  ["M9", 224.280, 142.260],
+  ["M9", 267.480, 130.260],
+  ["M9", 267.480, 136.260],
+  ["M9", 267.480, 142.260],
+  ["M9", 310.680, 130.260],
+  ["M9", 310.680, 136.260],
+  ["M9", 310.680, 142.260],
+  ["M9", 353.880, 130.260],
+  ["M9", 353.880, 136.260],
+  ["M9", 353.880, 142.260],
+  ["M9", 397.080, 130.260],
+  ["M9", 397.080, 136.260],
+  ["M9", 397.080, 142.260],
+  ["M9", 440.280, 130.260],
+  ["M9", 440.280, 136.260],
+  ["M9", 440.280, 142.260],
+  ["M9", 483.480, 130.260],
+  ["M9", 483.480, 136.260],
+  ["M9", 483.480, 142.260],
+  ["M9", 526.680, 130.260],
+  ["M9", 526.680, 136.260],
+  ["M9", 526.680, 142.260],
+  ["M9", 569.880, 130.260],
+  ["M9", 569.880, 136.260],
+  ["M9", 569.880, 142.260],
+  ["M9", 613.080, 130.260],
+  ["M9", 613.080, 136.260],
+  ["M9", 613.080, 142.260],
+  ["M9", 656.280, 130.260],
+  ["M9", 656.280, 136.260],
+  ["M9", 656.280, 142.260],
+]
+sources.VSS = [
+  ["M9", 26.680, 40.260],
+  ["M9", 26.680, 46.260],
+  ["M9", 26.680, 52.260],
+  ["M9", 69.880, 40.260],
+  ["M9", 69.880, 46.260],
+  ["M9", 69.880, 52.260],
+  ["M9", 113.080, 40.260],
+  ["M9", 113.080, 46.260],
+  ["M9", 113.080, 52.260],
+  ["M9", 156.280, 40.260],
+  ["M9", 156.280, 46.260],
+  ["M9", 156.280, 52.260],
+  ["M9", 199.480, 40.260],
+  ["M9", 199.480, 46.260],
+  ["M9", 199.480, 52.260],
+  ["M9", 242.680, 40.260],
+  ["M9", 242.680, 46.260],
+  ["M9", 242.680, 52.260],
+  ["M9", 285.880, 40.260],
+  ["M9", 285.880, 46.260],
+  ["M9", 285.880, 52.260],
+  ["M9", 329.080, 40.260],
+  ["M9", 329.080, 46.260],
+  ["M9", 329.080, 52.260],
+  ["M9", 372.280, 40.260],
+  ["M9", 372.280, 46.260],
+  ["M9", 372.280, 52.260],
+  ["M9", 415.480, 40.260],
+  ["M9", 415.480, 46.260],
+  ["M9", 415.480, 52.260],
+  ["M9", 458.680, 40.260],
+  ["M9", 458.680, 46.260],
+  ["M9", 458.680, 52.260],
+  ["M9", 501.880, 40.260],
+  ["M9", 501.880, 46.260],
+  ["M9", 501.880, 52.260],
+  ["M9", 545.080, 40.260],
+  ["M9", 545.080, 46.260],
+  ["M9", 545.080, 52.260],
+  ["M9", 588.280, 40.260],
+  ["M9", 588.280, 46.260],
+  ["M9", 588.280, 52.260],
+  ["M9", 631.480, 40.260],
+  ["M9", 631.480, 46.260],
+  ["M9", 631.480, 52.260],
+  ["M9", 674.680, 40.260],
+  ["M9", 674.680, 46.260],
+  ["M9", 674.680, 52.260],
+  ["M9", 26.680, 100.260],
+  ["M9", 26.680, 106.260],
+  ["M9", 26.680, 112.260],
+  ["M9", 69.880, 100.260],
+  ["M9", 69.880, 106.260],
+  ["M9", 69.880, 112.260],
+  ["M9", 113.080, 100.260],
+  ["M9", 113.080, 106.260],
+  ["M9", 113.080, 112.260],
+  ["M9", 156.280, 100.260],
+  ["M9", 156.280, 106.260],
+  ["M9", 156.280, 112.260],
+  ["M9", 199.480, 100.260],
+  ["M9", 199.480, 106.260],
+  ["M9", 199.480, 112.260],
+  ["M9", 242.680, 100.260],
+  ["M9", 242.680, 106.260],
+  ["M9", 242.680, 112.260],
+  ["M9", 285.880, 100.260],
+  ["M9", 285.880, 106.260],
+  ["M9", 285.880, 112.260],
+  ["M9", 329.080, 100.260],
+  ["M9", 329.080, 106.260],
+  ["M9", 329.080, 112.260],
+  ["M9", 372.280, 100.260],
+  ["M9", 372.280, 106.260],
+  ["M9", 372.280, 112.260],
+  ["M9", 415.480, 100.260],
+  ["M9", 415.480, 106.260],
+  ["M9", 415.480, 112.260],
+  ["M9", 458.680, 100.260],
+  ["M9", 458.680, 106.260],
+  ["M9", 458.680, 112.260],
+  ["M9", 501.880, 100.260],
+  ["M9", 501.880, 106.260],
+  ["M9", 501.880, 112.260],
+  ["M9", 545.080, 100.260],
+  ["M9", 545.080, 106.260],
+  ["M9", 545.080, 112.260],
+  ["M9", 588.280, 100.260],
+  ["M9", 588.280, 106.260],
+  ["M9", 588.280, 112.260],
+  ["M9", 631.480, 100.260],
+  ["M9", 631.480, 106.260],
+  ["M9", 631.480, 112.260],
+  ["M9", 674.680, 100.260],
+  ["M9", 674.680, 106.260],
+  ["M9", 674.680, 112.260],
+  ["M9", 26.680, 160.260],
+  ["M9", 26.680, 166.260],
+  ["M9", 26.680, 172.260],
+  ["M9", 69.880, 160.260],
+  ["M9", 69.880, 166.260],
+  ["M9", 69.880, 172.260],
+  ["M9", 113.080, 160.260],
+  ["M9", 113.080, 166.260],
+  ["M9", 113.080, 172.260],
+  ["M9", 156.280, 160.260],
+  ["M9", 156.280, 166.260],
+  ["M9", 156.280, 172.260],
+  ["M9", 199.480, 160.260],
+  ["M9", 199.480, 166.260],
+  ["M9", 199.480, 172.260],
+  ["M9", 242.680, 160.260],
+  ["M9", 242.680, 166.260],
+  ["M9", 242.680, 172.260],
+  ["M9", 285.880, 160.260],
+  ["M9", 285.880, 166.260],
+  ["M9", 285.880, 172.260],
+  ["M9", 329.080, 160.260],
+  ["M9", 329.080, 166.260],
+  ["M9", 329.080, 172.260],
+  ["M9", 372.280, 160.260],
+  ["M9", 372.280, 166.260],
+  ["M9", 372.280, 172.260],
+  ["M9", 415.480, 160.260],
+  ["M9", 415.480, 166.260],
+  ["M9", 415.480, 172.260],
+  ["M9", 458.680, 160.260],
+  ["M9", 458.680, 166.260],
+  ["M9", 458.680, 172.260],
+  ["M9", 501.880, 160.260],
+  ["M9", 501.880, 166.260],
+  ["M9", 501.880, 172.260],
+  ["M9", 545.080, 160.260],
+  ["M9", 545.080, 166.260],
+  ["M9", 545.080, 172.260],
+  ["M9", 588.280, 160.260],
+  ["M9", 588.280, 166.260],
+  ["M9", 588.280, 172.260],
+  ["M9", 631.480, 160.260],
+  ["M9", 631.480, 166.260],
+  ["M9", 631.480, 172.260],
+  ["M9", 674.680, 160.260],
+  ["M9", 674.680, 166.260],
+  ["M9", 674.680, 172.260],
+]
 
 # Budgets for the ports that the specification's table leaves out. Test and
 # reset ports get 40% of their clock's period. In shift mode the stream and
@@ -85,9 +391,9 @@ model = ["models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "rsc_port"
-lef = "build/flow/rsc_port_abstract/rsc_port.lef"
-gds = "build/flow/rsc_port/results/asap7/rsc_port/base/6_final.gds"
-lib = { slow = "build/flow/rsc_port_abstract/rsc_port_slow.lib", fast = "build/flow/rsc_port_abstract/rsc_port_fast.lib", typical = "build/flow/rsc_port_abstract/rsc_port_typical.lib" }
+lef = "$flow/rsc_port_abstract/rsc_port.lef"
+gds = "$port_flow/rsc_port/results/asap7/rsc_port/base/6_final.gds"
+lib = { slow = "$flow/rsc_port_abstract/rsc_port_slow.lib", fast = "$flow/rsc_port_abstract/rsc_port_fast.lib", typical = "$flow/rsc_port_abstract/rsc_port_typical.lib" }
 
 # scan chains are stitched by the flow
 [[inserted]]

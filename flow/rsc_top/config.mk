@@ -12,6 +12,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(RSC_ABSTRACT_DIR)/rsc_port.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(RSC_ABSTRACT_DIR)/rsc_port_slow.lib
+export ADDITIONAL_GDS = $(RSC_PORT_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # kit: LVT first, so flops, ties and clock buffers are LVT
@@ -48,7 +49,12 @@ export POST_PDN_TCL = $(RSC_FLOW_DIR)/common/check_supplies.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(RSC_FLOW_DIR)/common/connect_supplies.tcl
+
+# Scan ports 0 to 19 belong to the partitions. The top's own flops form
+# two clk chains and one ring_clk chain.
+export RSC_SCAN_CHAINS = clk {20 21} ring_clk {22}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RSC_FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RSC_FLOW_DIR)/rsc_top/detours.tcl
 export PRE_IO_PLACEMENT_TCL = $(RSC_FLOW_DIR)/rsc_top/pins.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
@@ -57,5 +63,21 @@ export POST_RESIZE_TCL = $(RSC_FLOW_DIR)/common/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
-# clock tree
+# clock tree, then repair against it at both corners
 export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
+export PRE_CTS_TCL = $(RSC_FLOW_DIR)/rsc_top/detach_sram_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RSC_FLOW_DIR)/rsc_top/cts_balance.tcl
+export RSC_FLOW_SDC = constraints/rsc_top.flow.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(RSC_FLOW_DIR)/common/report_corners.tcl
+
+# detailed route and fill: plain fillers, since decaps placed after routing
+# can break spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# final report and GDS
+export PRE_FINAL_REPORT_TCL = $(RSC_FLOW_DIR)/rsc_top/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(RSC_FLOW_DIR)/common/final_timing.tcl

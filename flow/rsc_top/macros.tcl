@@ -1,7 +1,6 @@
 # Partitions in one row along the south edge in port order, a link SRAM at
 # each end with its pins facing inward, and each pair's completion FIFO in
-# the strip, over the channel between the pair's partitions, where no
-# partition has pins
+# the strip at the pair's outer end
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -67,15 +66,30 @@ foreach port $ports {
     lappend junctions [expr {$x - $channel / 2}]
 }
 
-# Completion FIFOs, against the core's top edge less the halo, pins facing
-# the die's centre line
+# The channels beside the partitions are kept for wires and the buffers on
+# them. A register placed there next to a partition's west-edge pins ends up
+# wired to cells in the next channel, straight across a partition, so the
+# global placer gets soft blockages over them.
+set channel_bottom [expr {round(($core_bottom + $south_band) * $dbu)}]
+set channel_top [expr {round(($core_bottom + $south_band + $port_height) * $dbu)}]
+foreach junction [concat [expr {$core_left + $link_width + $channel / 2}] $junctions] {
+    set blockage [odb::dbBlockage_create $block [expr {round(($junction - $channel / 2) * $dbu)}] $channel_bottom \
+        [expr {round(($junction + $channel / 2) * $dbu)}] $channel_top]
+    $blockage setSoft
+}
+
+# Completion FIFOs, against the core's top edge less the halo, at the outer
+# end of their pair beside the link SRAM's channel, pins facing the pair.
+# Over a junction they blocked M2 and M4 right where the merge gathers the
+# two ports' payload, and global routing overflowed around them.
 set fifos [instances_of $block fakeram_256x64 2]
 set fifo_width [width_of $block [lindex $fifos 0]]
 set fifo_y [expr {$core_top - $::env(MACRO_ROWS_HALO_Y) - [height_of $block [lindex $fifos 0]]}]
 set site 0.054
-foreach fifo $fifos junction [list [lindex $junctions 0] [lindex $junctions 2]] orientation {MY R0} {
-    set fifo_x [expr {$site * round(($junction - $fifo_width / 2) / $site)}]
-    place_fixed $block $fifo $fifo_x $fifo_y $orientation
+set west_fifo_x [expr {$core_left + $link_width + $channel}]
+set east_fifo_x [expr {$core_right - $link_width - $channel - $fifo_width}]
+foreach fifo $fifos fifo_x [list $west_fifo_x $east_fifo_x] orientation {MY R0} {
+    place_fixed $block $fifo [expr {$site * round($fifo_x / $site)}] $fifo_y $orientation
 }
 
 puts [format "macros: partitions from x %.2f, %.2f um apart; link SRAMs at y %.2f; FIFOs at y %.2f, %.2f um above the partitions" \

@@ -2,7 +2,7 @@
 # under its partition's own receive pins; host-write, completion and release
 # pins above their pair on the north edge, clear of the completion FIFOs;
 # clk at the middle of the north edge; ring, scan, resets and test controls
-# on the west edge
+# on the west edge beside the strip
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,5 +76,12 @@ foreach fifo [instances_of $block fakeram_256x64] {
 # core clock
 set_io_pin_constraint -pin_names clk -region [format "top:%.2f-%.2f" [expr {$die_middle - 2.0}] [expr {$die_middle + 2.0}]]
 
-# ring, scan, resets and test controls
-set_io_pin_constraint -pin_names [ports $block ring_* scan_* rst_n test_mode] -region [format "left:0-%.2f" $die_top]
+# Ring, scan, resets and test controls stand beside the strip, above the
+# partitions' tops, because a wire from lower down would have to cross a
+# partition to get anywhere.
+set strip_bottom 0
+foreach port $ports_by_x {
+    set strip_bottom [expr {max($strip_bottom, double([[$port getBBox] yMax]) / $dbu + 1.0)}]
+}
+set_io_pin_constraint -pin_names [ports $block ring_* scan_* rst_n test_mode] \
+    -region [format "left:%.2f-%.2f" $strip_bottom $die_top]
