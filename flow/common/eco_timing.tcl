@@ -1,0 +1,75 @@
+# Timing ECO on the routed database: repair on the extracted parasitics of
+# both corners, then route only what changed. Written as 6_1_fill of its own
+# flow variant, so the stock final report and GDS stages follow.
+
+source $::env(RSC_FLOW_DIR)/common/open_design.tcl
+read_sdc $::env(RSC_ECO_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RSC_ECO_SPEF)
+}
+puts "eco: before"
+source $::env(RSC_FLOW_DIR)/common/report_corners.tcl
+
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -start_incremental
+
+# Buffer removal and pin swaps would rewire nets that keep their wires, so
+# only sizing, threshold swaps and new buffers are allowed.
+repair_timing -setup -setup_margin $::env(RSC_ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell are routed again.
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+        lassign [dict get $placed $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
