@@ -14,3 +14,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,2026-12-22,rsc_port,cts,-11.3,,-0.9,,,,registered wake terms (commit 258c574); 10182 hold buffers
 008,2026-12-22,rsc_port,global_route,-20.2,-20.2,14.7,0,,,53318 cells
 008,2026-12-22,rsc_port,detailed_route,,,,,18396,,first pass only; stopped in the second pass
+012,2026-12-22,rsc_port,cts,3.4,,15.0,,,,scan chains re-ordered along the clock tree; 3133 hold buffers
+012,2026-12-22,rsc_port,global_route,1.2,,13.3,0,,,416135 um of wire
+012,2026-12-22,rsc_port,final,-18.1,-18.1,11.4,0,0,7247,GDS; signoff FAIL: structure crossings slack electrical record
