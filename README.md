@@ -11,9 +11,14 @@ ring. It is built in SystemVerilog for ASAP7 at 1.06 GHz (943 ps at SS).
 
 ![rsc_top placed: partitions grey, SRAMs blue, flops red, other cells green](runs/rsc_top_placement.png)
 
-The design is **not signed off**. Both levels are placed, the partition has
-reached global route with its clock tree (its detailed route was not
-finished), and no level has had a whole `signoff` run yet. RTL freeze has not been declared.
+![rsc_port routed](runs/rsc_port_routed.png)
+
+The design is **not signed off**. The partition has been routed to GDS with
+zero routing violations and run through `signoff` (run 012: SIGNOFF FAIL on
+structure, crossings, one setup endpoint at -18.1 ps and scan output buffers).
+The top is placed, and its flow from the clock tree to GDS is written but has
+not been run. RTL freeze is declared at commit 258c574: from there on an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -22,8 +27,8 @@ Figures at the top rest on the placed partition's views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, rsc_port | 943 ps, WNS >= 0 | -20.2 ps at global route, propagated clocks | run 008 |
-| Hold at FF, rsc_port | WNS >= 0 | +14.7 ps at global route | run 008 |
+| Core clock at SS, rsc_port | 943 ps, WNS >= 0 | -18.1 ps extracted, one endpoint (signoff: -18.1 ps) | run 012 |
+| Hold at FF, rsc_port | WNS >= 0 | +11.4 ps extracted | run 012 |
 | Core clock at SS, rsc_top | 943 ps, WNS >= 0 | -26.3 ps placed, ideal clocks (scan input) | run 010 |
 | Sustained receive, stalls | 0 cycles | 0 | bench `workload`, commit 258c574 |
 | Eligible packets passed through | 0 | 0 | bench `workload`, commit 258c574 |
@@ -34,10 +39,12 @@ Figures at the top rest on the placed partition's views and are estimates.
 | Top channels | at most 12 um | 8.0 um | run 010 |
 | Flops behind clock gates | at least 85% | 99.4% (rsc_port) | run 002 |
 | SLVT share | at most 25% of cells | 0% (rsc_port, placed) | run 002 |
-| Global-route overflow, rsc_port | 0 | 0 | run 008 |
+| Global-route overflow, rsc_port | 0 | 0 | run 012 |
+| Routing violations, rsc_port | 0 | 0 (signoff drc and lvs pass) | run 012 |
 | Static IR drop | 1% partition, 2% top | not measured | |
 | Idle standard-cell power | at most 15% of sustained | not measured | |
-| RC correlation, post-CTS slack correlation | 5%, 40 ps on 90% | not measured | |
+| RC correlation | 5% on every signal layer | script failed to report | run 012 |
+| Post-CTS slack correlation | 40 ps on 90% | 32.5% (fails) | run 012 |
 
 On commit 258c574 the bench's twelve runs pass at both levels, `signoff`
 measures 99.1% line and 98.7% branch coverage, and mutants at the top catch 21
@@ -86,10 +93,14 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- About 10,400 hold buffers sit on the partition's scan inputs, because chains
-  are stitched by location across clock branches (run 008).
 - The top's scan flops are swapped but not chained, and the top has no clock
   tree or routing yet.
-- Neither level has been routed to GDS, so no whole `signoff` run, IR drop,
-  power, flat timing or correlation figure exists yet.
-- `make signoff` does not exist yet.
+- The top has not been run past placement, so flat timing, the top's
+  `signoff` run, and the targets and idle power on routed databases are not
+  measured. `make signoff`, `make flat-timing`, `make targets`,
+  `make idle-power-rsc_port` and `make checks-selftest` exist; of them only
+  the self-test was run (on an earlier database).
+- The partition's timing ECO stage (`make eco-rsc_port`) has not been run.
+- `signoff` problems met: `read_spef -path` loses boundary nets (flat timing
+  stitches one SPEF instead); `report_clock_skew -clocks` and
+  `report_power -highest_power_instances` fail in this OpenROAD build.
