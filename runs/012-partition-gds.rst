@@ -52,3 +52,10 @@ median difference is +11.9 ps, but the ring output ports differ by up to
 differently, not at the RC values. The RC fit printed no result and has to be
 looked at. Targets, idle power, flat timing and the scan shift simulation were
 not run on this database.
+
+The run's figures line::
+
+    synth_cells=36488 cell_area_um2=7161.9 wire_length_um=3.3087e+05 power_mw=28.401 setup_slack_ns=-0.018063 hold_slack_ns=0.011398 timed_endpoints=54743
+
+The ``record`` check failed because the run was not made with ``--record``,
+so ``runs/signoff.csv`` has no row for the partition yet.

@@ -298,6 +298,22 @@ module rsc_tb;
     end
   end
 
+  // the response just taken, checked against its request
+  function automatic void take_response(input int node, input int addr, input bit write, input logic [31:0] data,
+                                        output int kind, output logic [31:0] rdata);
+    kind = int'(ring_response[47:46]);
+    rdata = ring_response[31:0];
+    if (kind != KIND_RESPONSE && kind != KIND_ERROR) begin
+      error($sformatf("ring response kind %0d", kind));
+    end
+    if (ring_response[45] != write || int'(ring_response[41:32]) != addr) begin
+      error($sformatf("ring response %h does not match request node %0d addr %h", ring_response, node, addr));
+    end
+    if (write && kind == KIND_RESPONSE && rdata != data) begin
+      error($sformatf("write response to node %0d addr %h echoes %h, not %h", node, addr, rdata, data));
+    end
+  endfunction
+
   task automatic ring_access(input int node, input int addr, input bit write, input logic [31:0] data,
                              output int kind, output logic [31:0] rdata);
     while (ring_lock) begin
@@ -328,18 +344,58 @@ module rsc_tb;
       kind = KIND_DROPPED;
       rdata = '0;
     end else begin
-      kind = int'(ring_response[47:46]);
-      rdata = ring_response[31:0];
-      if (kind != KIND_RESPONSE && kind != KIND_ERROR) begin
-        error($sformatf("ring response kind %0d", kind));
+      take_response(node, addr, write, data, kind, rdata);
+    end
+    ring_lock = 1'b0;
+  endtask
+
+  // Two reads, the second offered from the cycle after the first is taken. ring_in_ready must
+  // hold the second off until the first response has left.
+  task automatic ring_read_overlap(input int node, input int addr, input int next_node, input int next_addr,
+                                   output int kind, output logic [31:0] rdata,
+                                   output int next_kind, output logic [31:0] next_rdata);
+    bit first_answered;
+    int refused;
+    while (ring_lock) begin
+      @(negedge ring_clk);
+    end
+    ring_lock = 1'b1;
+    @(negedge ring_clk);
+    ring_accepted = 1'b0;
+    ring_answered = 1'b0;
+    ring_in_data = {2'd1, 1'b0, 3'(node), 10'(addr), 32'd0};
+    ring_in_valid = 1'b1;
+    while (!ring_accepted) begin
+      @(negedge ring_clk);
+    end
+
+    ring_accepted = 1'b0;
+    ring_in_data = {2'd1, 1'b0, 3'(next_node), 10'(next_addr), 32'd0};
+    first_answered = 1'b0;
+    refused = 0;
+    kind = KIND_DROPPED;
+    rdata = '0;
+    while (!ring_accepted) begin
+      @(negedge ring_clk);
+      if (!ring_accepted) begin
+        refused++;
       end
-      if (ring_response[45] != write || int'(ring_response[41:32]) != addr) begin
-        error($sformatf("ring response %h does not match request node %0d addr %h", ring_response, node, addr));
-      end
-      if (write && kind == KIND_RESPONSE && rdata != data) begin
-        error($sformatf("write response to node %0d addr %h echoes %h, not %h", node, addr, rdata, data));
+      if (ring_answered && !first_answered) begin
+        take_response(node, addr, 1'b0, '0, kind, rdata);
+        ring_answered = 1'b0;
+        first_answered = 1'b1;
       end
     end
+    ring_in_valid = 1'b0;
+    $display("ring request offered behind another refused for %0d ring cycles", refused);
+    if (!first_answered) begin
+      error($sformatf("ring request to node %0d taken before the response of the one ahead of it", next_node));
+    end
+
+    while (!ring_answered) begin
+      @(negedge ring_clk);
+    end
+    take_response(next_node, next_addr, 1'b0, '0, next_kind, next_rdata);
     ring_lock = 1'b0;
   endtask
 
@@ -738,9 +794,19 @@ module rsc_tb;
         while (!in_reset) begin
           @(negedge clk);
         end
-        expect_kind(NODE_TOP, CPL0, 1'b0, KIND_ERROR, "CPL0 read during the core reset");
+        int first_kind;
+        int next_kind;
+        logic [31:0] first_data;
+        logic [31:0] next_data;
+        while (!in_reset) begin
+          @(negedge clk);
+        end
+        ring_read_overlap(3, UDP_PORT, NODE_TOP, CPL0, first_kind, first_data, next_kind, next_data);
+        if (first_kind != KIND_ERROR || next_kind != KIND_ERROR) begin
+          error($sformatf("UDP_PORT and CPL0 reads during the core reset: kinds %0d and %0d, expected %0d",
+                          first_kind, next_kind, KIND_ERROR));
+        end
         expect_kind(NODE_TOP, SLOT_ENABLE, 1'b1, KIND_ERROR, "SLOT_ENABLE write during the core reset");
-        expect_kind(3, UDP_PORT, 1'b0, KIND_ERROR, "UDP_PORT read during the core reset");
       end
     join_none
 
