@@ -749,7 +749,8 @@ Run                 What it covers
                     flight across it, an install in the first ring cycle after it, and
                     frames from the first cycle ``rx_tready`` rises.
 ``ring_reset``      A ring reset alone in mid-traffic, a request offered during it and
-                    taken in the first ready cycle, and the register map with its error
+                    taken in the first ready cycle, a request offered while the one ahead
+                    of it waits for its response, and the register map with its error
                     responses.
 ``sleep``           A single frame after a long sleep, a core reset while asleep, and
                     slot supply to sleeping partitions.

@@ -791,9 +791,6 @@ module rsc_tb;
     // core registers answer with errors while the core is in reset
     fork
       begin
-        while (!in_reset) begin
-          @(negedge clk);
-        end
         int first_kind;
         int next_kind;
         logic [31:0] first_data;
@@ -822,6 +819,8 @@ module rsc_tb;
   task automatic run_ring_reset;
     logic [31:0] data;
     int kind;
+    logic [31:0] next_data;
+    int next_kind;
     sweep_value = 20;
     release_delay = '{250, 250};
     bring_up(0);
@@ -874,6 +873,13 @@ module rsc_tb;
       if (data != stage_cache[n][5]) begin
         error($sformatf("node %0d INST_KEY3 reads %h, written %h", n, data, stage_cache[n][5]));
       end
+    end
+
+    // a request offered while the one ahead of it travels to the last partition
+    ring_read_overlap(4, UDP_PORT, 1, SWEEP, kind, data, next_kind, next_data);
+    if (kind != KIND_RESPONSE || data[15:0] != 16'd443 || next_kind != KIND_RESPONSE || next_data[15:0] != 16'd20) begin
+      error($sformatf("overlapped reads of UDP_PORT and SWEEP: kinds %0d %0d, data %0d %0d",
+                      kind, next_kind, data, next_data));
     end
 
     start_install_threads(0);
