@@ -1,8 +1,10 @@
 # Physical flow: kit set-up, then ORFS stages per level, each rerun only
 # when the content of its inputs changes
 
-# Thread count is fixed, so placement and repair repeat exactly.
+# Thread count is fixed, so placement and repair repeat exactly. Detailed
+# routing, the longest stage, has a fixed count of its own.
 NUM_CORES := 8
+ROUTE_CORES := 11
 FLOW_BUILD := $(BUILD)/flow
 KIT := $(BUILD)/kit
 
@@ -19,7 +21,7 @@ export RSC_SYNTH_DONT_USE := $(KIT_SYNTH_DONT_USE)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(KIT_DONT_USE)'
+	NUM_CORES=$(or $(2),$(NUM_CORES)) DONT_USE_CELLS='$(KIT_DONT_USE)'
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 
@@ -35,7 +37,7 @@ rtl_files = rtl/rsc_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/port/*.sv) $(
 define stage_inputs
 $(FLOW_BUILD)/$(1)/stamps/$(2).inputs: FORCE $(KIT)/kit.mk $(if $(4),$(FLOW_BUILD)/$(1)/stamps/$(4).inputs)
 	@mkdir -p $$(@D)
-	@{ $(if $(4),cat $(FLOW_BUILD)/$(1)/stamps/$(4).inputs;) sha256sum $(sort $(3)); echo 'KIT_DONT_USE=$(KIT_DONT_USE) NUM_CORES=$(NUM_CORES)'; } > $$@.new
+	@{ $(if $(4),cat $(FLOW_BUILD)/$(1)/stamps/$(4).inputs;) sha256sum $(sort $(3)); echo 'KIT_DONT_USE=$(KIT_DONT_USE) NUM_CORES=$(NUM_CORES)' $(5); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 endef
 
@@ -46,7 +48,7 @@ $(call stage_inputs,$(1),global_place,flow/$(1)/pins.tcl flow/common/scan_stitch
 $(call stage_inputs,$(1),place,flow/common/place_repair.tcl $(wildcard flow/$(1)/place_repair.tcl),global_place)
 $(call stage_inputs,$(1),cts,flow/common/detach_sram_clocks.tcl flow/common/cts_repair.tcl flow/common/scan_restitch.tcl flow/common/scan_trace.tcl flow/common/report_corners.tcl,place)
 $(call stage_inputs,$(1),global_route,flow/common/report_corners.tcl,cts)
-$(call stage_inputs,$(1),route,flow/$(1)/config.mk,global_route)
+$(call stage_inputs,$(1),route,flow/$(1)/config.mk,global_route,'ROUTE_CORES=$(ROUTE_CORES)')
 $(call stage_inputs,$(1),final,flow/common/final_timing.tcl,route)
 
 $(FLOW_BUILD)/$(1)/stamps/synth.done: $(FLOW_BUILD)/$(1)/stamps/synth.inputs
@@ -75,7 +77,7 @@ $(FLOW_BUILD)/$(1)/stamps/global_route.done: $(FLOW_BUILD)/$(1)/stamps/global_ro
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/stamps/route.done: $(FLOW_BUILD)/$(1)/stamps/route.inputs $(FLOW_BUILD)/$(1)/stamps/global_route.done
-	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,$(1),$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 # filled database, extracted timing, final netlist and GDS

@@ -110,6 +110,23 @@ dict for {clock indices} [expr {[info exists ::env(RSC_SCAN_CHAINS)] ? $::env(RS
 }
 set chains [lsort -integer $chains]
 
+# the buffer master that drives the other output ports
+set port_buffer_master ""
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver [$bterm getNet]]
+    if {$driver ne "" && [is_buffer [[[$driver getInst] getMaster] getName]]} {
+        set port_buffer_master [[$driver getInst] getMaster]
+        break
+    }
+}
+if {$port_buffer_master eq ""} {
+    utl::error FLW 977 "no output port is driven by a buffer"
+}
+set port_buffers 0
+
 set total_links 0
 set total_leaf_steps 0
 set removed 0
@@ -178,9 +195,22 @@ foreach chain $chains {
         $input connect $previous
         set previous [output_net $block $inst]
     }
+    # scan_out gets a port buffer of its own, as every other output has:
+    # the restitch leaves the one from placement driving nothing
     set out [$block findBTerm "scan_out\[$chain\]"]
     $out disconnect
-    $out connect $previous
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    set pin [$out getBBox]
+    set core [$block getCoreArea]
+    set bx [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set by [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set port_side [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_side
+    $out connect $port_side
+    incr port_buffers
 
     # buffers that now drive nothing
     foreach buffer [lreverse $buffers] {
@@ -214,4 +244,4 @@ foreach net [$block getNets] {
         odb::dbNet_destroy $net
     }
 }
-puts "scan restitch: $total_links flops, $total_leaf_steps leaf steps, $removed buffers removed"
+puts "scan restitch: $total_links flops, $total_leaf_steps leaf steps, $removed buffers removed, $port_buffers scan_out buffers ([$port_buffer_master getName])"

@@ -36,8 +36,9 @@ module rsc_top_ring
     NODE_WAIT
   } node_state_t;
 
-  // Ready stays low this long after a ring reset, so the partition nodes, which
-  // see the reset one register later, are out of it before the first request.
+  // Ready stays low this long after a ring reset. Every ring node, here and in
+  // the partitions, takes the same synchronised reset and leaves it in the same
+  // cycle, so the wait is a margin only: no node relies on it.
   localparam int SETTLE_CYCLES = 8;
 
   node_state_t state_q;
