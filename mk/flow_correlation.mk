@@ -11,7 +11,7 @@ correlation-$(1): $(FLOW_BUILD)/$(1)/stamps/final.done
 		RSC_DATABASE=$(call results,$(1))/6_final.odb RSC_OUT=$(CORRELATION)/$(1)
 	python3 flow/correlation/rc_fit.py --def $(CORRELATION)/$(1)/routed.def --vias $(CORRELATION)/$(1)/vias.txt \
 		--spef $(call results,$(1))/6_final.spef --kit $(KIT)/$(2) | tee $(CORRELATION)/$(1)/rc_fit.txt; \
-		status=$$$$?; \
+		status=$$$${PIPESTATUS[0]}; \
 	$(call orfs,$(1)) run RUN_SCRIPT=flow/correlation/endpoint_slack.tcl RUN_LOG_NAME_STEM=slack_routed CORNERS=slow \
 		RSC_DATABASE=$(call results,$(1))/6_final.odb RSC_SDC=constraints/$(1).func.sdc \
 		RSC_SPEF=$(call results,$(1))/6_final.spef RSC_ENDPOINTS= RSC_SLACKS=$(CORRELATION)/$(1)/routed.txt || exit 1; \

@@ -1,16 +1,22 @@
-# Timing ECO on the routed partition, in its own flow variant: repair on
-# the extracted parasitics, route what changed, then the stock final report
-# and GDS.
+# Timing ECO on the routed partition: repair on the extracted parasitics,
+# route what changed, then the stock final report and GDS.
 
 ECO_BASE := $(call results,rsc_port)
 
 $(eval $(call stage_inputs,rsc_port,eco,flow/common/eco_timing.tcl flow/common/open_design.tcl flow/common/report_corners.tcl,final))
 
+# The ECO works in place: the routed result is kept as 6_final_pre_eco.*,
+# copied again whenever the final stage has run since, and the ECO always
+# starts from that copy, so it repeats. Its result becomes 6_final.*.
 $(FLOW_BUILD)/rsc_port/stamps/eco.done: $(FLOW_BUILD)/rsc_port/stamps/eco.inputs $(FLOW_BUILD)/rsc_port/stamps/final.done
-	$(call orfs,rsc_port) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		RSC_DATABASE=$(ECO_BASE)/6_final.odb RSC_ECO_SDC=$(ECO_BASE)/6_final.sdc RSC_ECO_SPEF=$(ECO_BASE)/6_final.spef \
-		RSC_ECO_SETUP_MARGIN=5
-	$(call orfs,rsc_port) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	for ext in odb sdc spef v gds; do \
+		[ $(ECO_BASE)/6_final_pre_eco.$$ext -nt $(FLOW_BUILD)/rsc_port/stamps/final.done ] || \
+			cp $(ECO_BASE)/6_final.$$ext $(ECO_BASE)/6_final_pre_eco.$$ext || exit 1; \
+	done
+	$(call orfs,rsc_port) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		RSC_DATABASE=$(ECO_BASE)/6_final_pre_eco.odb RSC_ECO_SDC=$(ECO_BASE)/6_final_pre_eco.sdc \
+		RSC_ECO_SPEF=$(ECO_BASE)/6_final_pre_eco.spef RSC_ECO_SETUP_MARGIN=5
+	$(call orfs,rsc_port) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 .PHONY: eco-rsc_port

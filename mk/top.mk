@@ -15,7 +15,7 @@ ABSTRACT_SOURCE ?= 6_final
 PORT_RESULTS := $(PORT_BUILD)/rsc_port/results/asap7/rsc_port/base
 PORT_DATABASE := $(PORT_RESULTS)/$(ABSTRACT_SOURCE).odb
 PORT_SPEF := $(wildcard $(PORT_RESULTS)/$(ABSTRACT_SOURCE).spef)
-port_stage = $(patsubst $(ABSTRACT_SOURCE):%,%,$(filter $(ABSTRACT_SOURCE):%,3_place:place 4_cts:cts 5_1_grt:global_route 6_final:final))
+port_stage = $(patsubst $(ABSTRACT_SOURCE):%,%,$(filter $(ABSTRACT_SOURCE):%,3_place:place 4_cts:cts 5_1_grt:global_route 6_final:eco))
 
 # Built here, the partition is brought up to date first; from elsewhere,
 # its database must exist.

@@ -1,6 +1,6 @@
 # Timing ECO on the routed database: repair on the extracted parasitics of
-# both corners, then route only what changed. Written as 6_1_fill of its own
-# flow variant, so the stock final report and GDS stages follow.
+# both corners, then route only what changed. Written as 6_1_fill, so the
+# stock final report and GDS stages follow.
 
 source $::env(RSC_FLOW_DIR)/common/open_design.tcl
 read_sdc $::env(RSC_ECO_SDC)
@@ -34,7 +34,21 @@ repair_timing -setup -setup_margin $::env(RSC_ECO_SETUP_MARGIN) -repair_tns 100 
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+# Only new and resized cells may move: every other cell is locked while
+# they are legalised, and placed again after.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net on a new, resized or moved cell are routed again.

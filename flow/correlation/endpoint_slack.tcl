@@ -2,6 +2,9 @@
 # of the endpoints that list names, on another stage's database
 
 source $::env(RSC_FLOW_DIR)/common/open_design.tcl
+# Both databases hold the built tree, so the port budgets are read against
+# the registers' mean clock arrival, as the flow reads them after CTS.
+set ::clock_tree_built 1
 read_sdc $::env(RSC_SDC)
 if {$::env(RSC_SPEF) ne ""} {
     read_spef $::env(RSC_SPEF)
