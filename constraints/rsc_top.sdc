@@ -30,6 +30,11 @@ if {$sdc_mode eq "func"} {
     # Functional mode holds the scan muxes and clock-gate overrides off.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+
+    # The scan inputs reach only scan flops' SI pins, which the held scan_en
+    # deselects. The partitions' timing views can't see that inside, so
+    # the setup of these paths is left to the shift mode; hold stays.
+    set_false_path -setup -from [get_ports scan_in*]
 } elseif {$sdc_mode eq "shift"} {
     # Shift forces every clock gate open; scan_en stays free, so shift and
     # capture are both timed at the shift period.

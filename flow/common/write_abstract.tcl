@@ -25,10 +25,13 @@ read_sdc constraints/[current_design].flow.sdc
 set spef [file rootname $::env(RSC_DATABASE)].spef
 if {[file exists $spef]} {
     read_spef $spef
-    set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement
 }
+# The arcs carry the partition's own tree: without this, a view written
+# from a database without SPEF (4_cts) had ideal clocks inside, while the
+# top's tree was balanced for the tree's latency.
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set out $::env(RSC_ABSTRACT_DIR)
