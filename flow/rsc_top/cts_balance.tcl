@@ -42,7 +42,7 @@ foreach port $ports {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [[$iterm getBBox] xMin] == [$outline xMin]} {
             insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $port/[[$iterm getMTerm] getName]] \
-                -location [list $x $y] -buffer_name clock_detour -net_name clock_detour
+                -location [list $x $y] -buffer_name clock_detour_buffer -net_name clock_detour_net
         }
     }
 }
@@ -72,7 +72,7 @@ foreach clock {clk ring_clk} {
         while {$target - $arrival > $step / 2 && $count < 40} {
             insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name ${port}_${clock}_delay -net_name ${port}_${clock}_delay
+                -buffer_name ${port}_${clock}_delay_buffer -net_name ${port}_${clock}_delay_net
             estimate_parasitics -placement
             set next [pin_arrival $name $clock slow]
             set step [expr {$next - $arrival}]

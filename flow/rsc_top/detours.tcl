@@ -10,6 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_cell BUFx4_ASAP7_75t_R
 set channel $::env(RSC_CHANNEL)
 
+# Buffers and nets get different names: a Verilog netlist can't hold a
+# wire and an instance of one name, and the tool numbers both alike.
 set count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rsc_port"} {
@@ -26,10 +28,10 @@ foreach inst [$block getInsts] {
         set name [$inst getName]/[[$iterm getMTerm] getName]
         if {[$iterm isInputSignal]} {
             insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] -location [list $x $y] \
-                -buffer_name detour -net_name detour
+                -buffer_name detour_buffer -net_name detour_net
         } else {
             insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_pins $name]] -location [list $x $y] \
-                -buffer_name detour -net_name detour
+                -buffer_name detour_buffer -net_name detour_net
         }
         incr count
     }
