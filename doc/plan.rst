@@ -645,16 +645,16 @@ one), the keys, and the host (a closed batch's slots are free again at once,
 which is the fastest possible reuse). An error close may name any slot.
 
 As first written, with the write-back always in the cycle after the decision,
-the model failed its one-access-per-cycle check on the state SRAM after 906
+the model failed its one-access-per-cycle check on the state SRAM after 3,780
 states. Two ops decided two cycles apart put the second op's re-read and the
 first op's write-back into the same cycle of the single-port SRAM. With the
-write given the port instead, it failed the data check after 3,125 states. A
-packet of an installed flow at index 0, decided two cycles after an error close
-at index 1, got index 1's word and passed as if its flow were not installed. This is why the write-back now
-waits a cycle when a re-read needs the port. The model then also showed that at
-most one write-back is ever pending at a decision, so one bypass register is
-enough. As a check of the model itself, removing the bypass made it fail on the
-data check after 4,250 states.
+write given the port instead, it failed the data check after 8,994 states. A
+packet decided two cycles after its flow's install got the word from before the
+install and passed as if its flow were not installed. This is why the
+write-back now waits a cycle when a re-read needs the port. The model then also
+showed that at most one write-back is ever pending at a decision, so one bypass
+register is enough. As a check of the model itself, removing the bypass made it
+fail on the data check after 12,174 states.
 
 Slot life cycle model
 ~~~~~~~~~~~~~~~~~~~~~
@@ -689,7 +689,11 @@ which had kept its stale value, brought it to about 150,000 states. The slot
 queues of 2 and the error closes were added after that.
 
 The model found one fault in the plan and confirmed four rules by failing
-without them.
+without them. The state counts at an error, here and for the context pipeline,
+are from verifiers built with ``--threads 1``, because with more threads the
+count changes from run to run. ``make model-faults`` applies each change, kept
+as a patch in ``model/murphi/faults/``, to a copy of its model and prints the
+state count at the error.
 
 ============================ ==================================================================
 Change to the model          What the model found (states to the error)
@@ -697,17 +701,17 @@ Change to the model          What the model found (states to the error)
 close event held while an    A batch with a bad frame closes and completes, the host releases
 error close is outstanding   it at once, the spliced slot is popped again and opens a new batch
 removed                      of the same flow as its oldest slot, and the late error close then
-                             closes the new batch (4,645). This is why egress holds the close
+                             closes the new batch (11,997). This is why egress holds the close
                              event, a change to the plan.
 splice allowed during a pop  A pop reads the head, a release splices a batch onto the head, and
-                             the pop's head update drops the batch from the free list (244).
+                             the pop's head update drops the batch from the free list (1,062).
 close event taken before     A close event overtakes its link event, and the late link event
 earlier link events          writes the entry of a slot that has already left for the host
-                             (146).
+                             (116).
 releases spliced before      A release from before the core reset is spliced onto the rebuilt
-``SLOT_ENABLE``              free list, which already holds its slots (199).
+``SLOT_ENABLE``              free list, which already holds its slots (1,062).
 host sets ``SLOT_ENABLE``    The stale release still offered on the stream is taken after the
-with a stale release offered enable and corrupts the free list (3,948). This is a rule for the
+with a stale release offered enable and corrupts the free list (2,749). This is a rule for the
                              host, given in the integration notes.
 ============================ ==================================================================
 
