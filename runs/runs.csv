@@ -17,3 +17,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,2026-12-22,rsc_port,cts,3.4,,15.0,,,,scan chains re-ordered along the clock tree; 3133 hold buffers
 012,2026-12-22,rsc_port,global_route,1.2,,13.3,0,,,416135 um of wire
 012,2026-12-22,rsc_port,final,-18.1,-18.1,11.4,0,0,7247,GDS; signoff FAIL: structure crossings slack electrical record
+014,2026-12-22,rsc_top,cts,-145.0,-910.5,9.2,,,,views from the partition's 4_cts database; 8439 hold buffers
+014,2026-12-22,rsc_top,global_route,-91.3,-812.9,-7.9,0,,,668362 um of wire; stopped in the first detailed-route pass
