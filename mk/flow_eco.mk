@@ -15,7 +15,7 @@ $(FLOW_BUILD)/rsc_port/stamps/eco.done: $(FLOW_BUILD)/rsc_port/stamps/eco.inputs
 	done
 	$(call orfs,rsc_port) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		RSC_DATABASE=$(ECO_BASE)/6_final_pre_eco.odb RSC_ECO_SDC=$(ECO_BASE)/6_final_pre_eco.sdc \
-		RSC_ECO_SPEF=$(ECO_BASE)/6_final_pre_eco.spef RSC_ECO_SETUP_MARGIN=5
+		RSC_ECO_SPEF=$(ECO_BASE)/6_final_pre_eco.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=0
 	$(call orfs,rsc_port) do-6_final.sdc do-6_report do-gds
 	touch $@
 

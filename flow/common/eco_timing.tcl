@@ -28,11 +28,17 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 global_route -start_incremental
 
+# Extraction puts a few pins just over the slew limit (322 ps against 320
+# at FF in run 013), which placement estimates had kept under it.
+repair_design -verbose
+
 # Buffer removal and pin swaps would rewire nets that keep their wires, so
 # only sizing, threshold swaps and new buffers are allowed.
 repair_timing -setup -setup_margin $::env(RSC_ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+# Hold is repaired only where it misses: the flow's margin, asked again
+# here, buys a few hundred buffers on a database that already meets hold.
+repair_timing -hold -hold_margin $::env(RSC_ECO_HOLD_MARGIN) -setup_margin 0 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 # Only new and resized cells may move: every other cell is locked while
 # they are legalised, and placed again after.
@@ -78,8 +84,8 @@ dict for {name net} $nets {
 puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
