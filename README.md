@@ -14,22 +14,27 @@ ring. It is built in SystemVerilog for ASAP7 at 1.06 GHz (943 ps at SS).
 ![rsc_port routed](runs/rsc_port_routed.png)
 
 The design is **not signed off**. The partition has been routed to GDS with
-zero routing violations and run through `signoff` (run 012: SIGNOFF FAIL on
-structure, crossings, one setup endpoint at -18.1 ps and scan output buffers).
-The top is placed, and its flow from the clock tree to GDS is written but has
-not been run. RTL freeze is declared at commit 258c574: from there on an RTL
-change needs a reason from a report, a review or a failing test.
+zero routing violations and run through `signoff` (run 013: SIGNOFF FAIL, 25
+checks pass; one setup endpoint at -13.3 ps and seven pins 2 ps over the slew
+limit at FF remain, both for the timing ECO stage). The top has been taken
+through its clock tree and global route against views of the partition's
+tree database (run 014), but not yet routed. RTL freeze is declared at commit
+258c574: from there on an RTL change needs a reason from a report, a review
+or a failing test. Since then one comment has changed (the top ring node's
+settle wait, commit 0724010), after a fault-injection review of the ring
+found it stale; no logic has changed.
 
 ## Targets and results
 
 Each figure names the run record in `runs/` (or the commit) that made it.
-Figures at the top rest on the placed partition's views and are estimates.
+Figures at the top rest on views of the partition's clock-tree database and
+are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, rsc_port | 943 ps, WNS >= 0 | -18.1 ps extracted, one endpoint (signoff: -18.1 ps) | run 012 |
-| Hold at FF, rsc_port | WNS >= 0 | +11.4 ps extracted | run 012 |
-| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | -26.3 ps placed, ideal clocks (scan input) | run 010 |
+| Core clock at SS, rsc_port | 943 ps, WNS >= 0 | -13.3 ps extracted, one endpoint (signoff: -13.3 ps) | run 013 |
+| Hold at FF, rsc_port | WNS >= 0 | +9.6 ps extracted (signoff: +9.6 ps) | run 013 |
+| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | -91.3 ps at global route, views from the partition's tree (receive input) | run 014 |
 | Sustained receive, stalls | 0 cycles | 0 | bench `workload`, commit 258c574 |
 | Eligible packets passed through | 0 | 0 | bench `workload`, commit 258c574 |
 | Eligible packets per 1000 cycles | at least 90.9 | 90.909 | bench `workload`, commit 258c574 |
@@ -39,9 +44,9 @@ Figures at the top rest on the placed partition's views and are estimates.
 | Top channels | at most 12 um | 8.0 um | run 010 |
 | Flops behind clock gates | at least 85% | 99.4% (rsc_port) | run 002 |
 | SLVT share | at most 25% of cells | 0% (rsc_port, placed) | run 002 |
-| Global-route overflow, rsc_port | 0 | 0 | run 012 |
-| Routing violations, rsc_port | 0 | 0 (signoff drc and lvs pass) | run 012 |
-| Static IR drop | 1% partition, 2% top | not measured | |
+| Global-route overflow, rsc_port and rsc_top | 0 | 0 and 0 | runs 013, 014 |
+| Routing violations, rsc_port | 0 | 0 (signoff drc, lvs and routing pass) | run 013 |
+| Static IR drop | 1% partition, 2% top | partition passes signoff ir; top not measured | run 013 |
 | Idle standard-cell power | at most 15% of sustained | not measured | |
 | RC correlation | 5% on every signal layer | script failed to report | run 012 |
 | Post-CTS slack correlation | 40 ps on 90% | 32.5% (fails) | run 012 |
@@ -61,9 +66,9 @@ both Murphi models.
 It runs the reference model's tests, `signoff run --only lock,design,bench`
 on both levels, the partition's flow through global placement with its
 constraint, supply, macro and floorplan checks (`make ci-flow`), and
-`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone it
-took 19 minutes 54 seconds. `make model` runs
-the two Murphi models (outside CI; it needs rumur).
+`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit ba4abc4 it took 1,894 s.
+`make model` runs the two Murphi models and `make model-faults` the faults
+planted in them, each of which must be found (outside CI; they need rumur).
 
 ## Required tools
 
@@ -93,14 +98,16 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- The top's scan flops are swapped but not chained, and the top has no clock
-  tree or routing yet.
-- The top has not been run past placement, so flat timing, the top's
-  `signoff` run, and the targets and idle power on routed databases are not
-  measured. `make signoff`, `make flat-timing`, `make targets`,
+- The top has not been routed, so flat timing, the top's `signoff` run, and
+  the targets and idle power on routed databases are not measured.
+  `make signoff`, `make flat-timing`, `make targets`,
   `make idle-power-rsc_port` and `make checks-selftest` exist; of them only
   the self-test was run (on an earlier database).
-- The partition's timing ECO stage (`make eco-rsc_port`) has not been run.
+- The partition's timing ECO stage (`make eco-rsc_port`) was tried on a copy
+  of run 013's database only (see its record); the signed-off build has not
+  been through it.
+- The top's receive inputs have no budget left for the route from the south
+  edge to the partitions (run 014): the partition takes the whole 380 ps.
 - `signoff` problems met: `read_spef -path` loses boundary nets (flat timing
   stitches one SPEF instead); `report_clock_skew -clocks` and
   `report_power -highest_power_instances` fail in this OpenROAD build.
