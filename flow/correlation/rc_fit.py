@@ -93,7 +93,10 @@ def read_def(path, via_layer):
             if token == "RECT":
                 i = tokens.index(")", i) + 1
                 continue
-            if token in ("MASK", "TAPER", "STYLE", "SHAPE", "TAPERRULE"):
+            if token == "TAPER":
+                i += 1
+                continue
+            if token in ("MASK", "STYLE", "SHAPE", "TAPERRULE"):
                 i += 2
                 continue
             if token in ("+", "USE", "SIGNAL", "CLOCK", "VIRTUAL"):

@@ -9,7 +9,8 @@ def read(path):
     slacks = {}
     for line in open(path):
         name, value = line.split()
-        slacks[name] = float(value)
+        # an endpoint can head a path in several groups: keep its worst
+        slacks[name] = min(float(value), slacks.get(name, float("inf")))
     return slacks
 
 
