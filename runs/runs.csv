@@ -19,3 +19,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,2026-12-22,rsc_port,final,-18.1,-18.1,11.4,0,0,7247,GDS; signoff FAIL: structure crossings slack electrical record
 014,2026-12-22,rsc_top,cts,-145.0,-910.5,9.2,,,,views from the partition's 4_cts database; 8439 hold buffers
 014,2026-12-22,rsc_top,global_route,-91.3,-812.9,-7.9,0,,,668362 um of wire; stopped in the first detailed-route pass
+013,2026-12-22,rsc_port,cts,3.4,,15.0,,,,scan_out port buffers restored; 3133 hold buffers
+013,2026-12-22,rsc_port,global_route,2.2,,12.8,0,,,416305 um of wire
+013,2026-12-22,rsc_port,final,-13.3,-13.3,9.6,0,0,7165,GDS; signoff FAIL: electrical (slew 2 ps over at FF) and stale pending rows; slack open
