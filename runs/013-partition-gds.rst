@@ -75,6 +75,13 @@ added one buffer for the slew and found no hold miss::
 
     eco: 2 cells new or changed, 7 nets to route again
 
+Its detailed route did not finish. The router's first pass ran over the
+whole die although only seven nets had lost their wires (10% of the pass,
+with no violation, in 8 min 38 s on four threads), and the try was stopped
+to land this work. The ECO's slack after routing is therefore not known,
+and the stage has to be made to route only around the changed nets (a
+region for the router, or the changed nets alone) before it is used.
+
 Correlation
 -----------
 
