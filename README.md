@@ -42,14 +42,14 @@ are estimates.
 | Cells at the top (own logic) | about 15,000 (ceiling 30,000) | 24,036 | run 001 |
 | Partition utilisation and aspect | 54%, about 1.2:1 | 54%, 149.6 x 124.7 um core | run 002 |
 | Top channels | at most 12 um | 8.0 um | run 010 |
-| Flops behind clock gates | at least 85% | 99.4% (rsc_port) | run 002 |
-| SLVT share | at most 25% of cells | 0% (rsc_port, placed) | run 002 |
+| Flops behind clock gates | at least 85% | 99.4% (rsc_port, routed) | run 013 |
+| SLVT share | at most 25% of cells | 0.5% (rsc_port, routed) | run 013 |
 | Global-route overflow, rsc_port and rsc_top | 0 | 0 and 0 | runs 013, 014 |
 | Routing violations, rsc_port | 0 | 0 (signoff drc, lvs and routing pass) | run 013 |
 | Static IR drop | 1% partition, 2% top | partition passes signoff ir; top not measured | run 013 |
 | Idle standard-cell power | at most 15% of sustained | not measured | |
-| RC correlation | 5% on every signal layer | script failed to report | run 012 |
-| Post-CTS slack correlation | 40 ps on 90% | 32.5% (fails) | run 012 |
+| RC correlation | 5% on every signal layer | C within 8.3%, R up to +55.5% on M2 (fails) | run 013 |
+| Post-CTS slack correlation | 40 ps on 90% | 77.8% (fails) | run 013 |
 
 On commit 258c574 the bench's twelve runs pass at both levels, `signoff`
 measures 99.1% line and 98.7% branch coverage, and mutants at the top catch 21
@@ -101,8 +101,9 @@ Besides those:
 - The top has not been routed, so flat timing, the top's `signoff` run, and
   the targets and idle power on routed databases are not measured.
   `make signoff`, `make flat-timing`, `make targets`,
-  `make idle-power-rsc_port` and `make checks-selftest` exist; of them only
-  the self-test was run (on an earlier database).
+  `make idle-power-rsc_port` and `make checks-selftest` exist. Of them
+  `make targets-rsc_port` and `make scan-sim-rsc_port` were run on run 013's
+  database (both pass), and the self-test on an earlier one.
 - The partition's timing ECO stage (`make eco-rsc_port`) was tried on a copy
   of run 013's database only (see its record); the signed-off build has not
   been through it.
