@@ -3,7 +3,11 @@
 
 ECO_BASE := $(call results,rsc_port)
 
-$(eval $(call stage_inputs,rsc_port,eco,flow/common/eco_timing.tcl flow/common/open_design.tcl flow/common/report_corners.tcl,final))
+# Its detailed route still visits the whole die once, so it gets a thread
+# count of its own that leaves room for the top's route beside it.
+ECO_CORES := 4
+
+$(eval $(call stage_inputs,rsc_port,eco,flow/common/eco_timing.tcl flow/common/open_design.tcl flow/common/report_corners.tcl,final,'ECO_CORES=$(ECO_CORES)'))
 
 # The ECO works in place: the routed result is kept as 6_final_pre_eco.*,
 # copied again whenever the final stage has run since, and the ECO always
@@ -13,10 +17,10 @@ $(FLOW_BUILD)/rsc_port/stamps/eco.done: $(FLOW_BUILD)/rsc_port/stamps/eco.inputs
 		[ $(ECO_BASE)/6_final_pre_eco.$$ext -nt $(FLOW_BUILD)/rsc_port/stamps/final.done ] || \
 			cp $(ECO_BASE)/6_final.$$ext $(ECO_BASE)/6_final_pre_eco.$$ext || exit 1; \
 	done
-	$(call orfs,rsc_port) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call orfs,rsc_port,$(ECO_CORES)) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		RSC_DATABASE=$(ECO_BASE)/6_final_pre_eco.odb RSC_ECO_SDC=$(ECO_BASE)/6_final_pre_eco.sdc \
 		RSC_ECO_SPEF=$(ECO_BASE)/6_final_pre_eco.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=0
-	$(call orfs,rsc_port) do-6_final.sdc do-6_report do-gds
+	$(call orfs,rsc_port,$(ECO_CORES)) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 .PHONY: eco-rsc_port

@@ -35,7 +35,7 @@ top_orfs = $(call orfs,rsc_top) NUM_CORES=$(TOP_CORES)
 define top_inputs
 $(1): FORCE $(KIT)/kit.mk $(3)
 	@mkdir -p $$(@D)
-	@{ $(if $(3),cat $(3);) sha256sum $(sort $(2)); echo 'KIT_DONT_USE=$(KIT_DONT_USE) NUM_CORES=$(TOP_CORES)'; } > $$@.new
+	@{ $(if $(3),cat $(3);) sha256sum $(sort $(2)); echo 'KIT_DONT_USE=$(KIT_DONT_USE) NUM_CORES=$(TOP_CORES)' $(4); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(@F): inputs changed"; fi
 endef
 
@@ -75,7 +75,7 @@ $(eval $(call top_inputs,$(TOP_STAMPS)/place.inputs,flow/common/place_repair.tcl
 $(eval $(call top_inputs,$(TOP_STAMPS)/cts.inputs,flow/rsc_top/detach_sram_clocks.tcl flow/rsc_top/cts_balance.tcl flow/common/cts_repair.tcl \
 	flow/common/scan_restitch.tcl flow/common/scan_trace.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/place.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/global_route.inputs,flow/common/report_corners.tcl,$(TOP_STAMPS)/cts.inputs))
-$(eval $(call top_inputs,$(TOP_STAMPS)/route.inputs,flow/rsc_top/config.mk,$(TOP_STAMPS)/global_route.inputs))
+$(eval $(call top_inputs,$(TOP_STAMPS)/route.inputs,flow/rsc_top/config.mk,$(TOP_STAMPS)/global_route.inputs,'ROUTE_CORES=$(ROUTE_CORES)'))
 $(eval $(call top_inputs,$(TOP_STAMPS)/final.inputs,flow/rsc_top/final_layers.tcl flow/common/final_timing.tcl \
 	$(wildcard $(RSC_PORT_GDS)),$(TOP_STAMPS)/route.inputs))
 
@@ -105,7 +105,7 @@ $(TOP_STAMPS)/global_route.done: $(TOP_STAMPS)/global_route.inputs $(TOP_STAMPS)
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.inputs $(TOP_STAMPS)/global_route.done
-	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_orfs) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # filled database, extracted timing, final netlist and the GDS with the
