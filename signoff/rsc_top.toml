@@ -1,10 +1,11 @@
 include = "signoff/rsc_top.limits.toml"
 design = "designs/rsc_top.json"
 
-# work areas of the top (with the partition's views) and of the partition
+# work areas of the top and of the partition, and the partition's views
 [vars]
 flow = "build/flow"
 port_flow = "build/flow"
+port_views = "build/flow/rsc_port_abstract"
 
 [files]
 synth = "$flow/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
@@ -391,9 +392,62 @@ model = ["models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "rsc_port"
-lef = "$flow/rsc_port_abstract/rsc_port.lef"
+lef = "$port_views/rsc_port.lef"
 gds = "$port_flow/rsc_port/results/asap7/rsc_port/base/6_final.gds"
-lib = { slow = "$flow/rsc_port_abstract/rsc_port_slow.lib", fast = "$flow/rsc_port_abstract/rsc_port_fast.lib", typical = "$flow/rsc_port_abstract/rsc_port_typical.lib" }
+lib = { slow = "$port_views/rsc_port_slow.lib", fast = "$port_views/rsc_port_fast.lib", typical = "$port_views/rsc_port_typical.lib" }
+
+# Host-write lane descriptors (Interface, "Lane descriptor"): lane 0 carries
+# a beat on every valid beat, stream 0 serves ports 0 and 1, and stream 1
+# ports 2 and 3, so these bits never change.
+[[allow]]
+what = "constant_output"
+names = ["hw0_tuser[0]", "hw1_tuser[0]"]
+reason = "lane 0's valid bit is set on every host-write beat"
+
+[[allow]]
+what = "constant_output"
+names = ["hw0_tuser[2]", "hw0_tuser[66]", "hw1_tuser[2]"]
+reason = "bit 1 of a lane's port field is 0 on the stream of ports 0 and 1, and 1 in lane 0 of the stream of ports 2 and 3, where lane 0 always carries a beat"
+
+# Top ring node: the same request/acknowledge crossing with held data as a
+# partition's (rtl/lib/rsc_req_ack.sv), and four status flags, each a
+# register of its own into a two-stage synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_req_ack.req_q", "u_ring.u_req_ack.ack_q", "u_ring.core_ready_q", "u_ring.u_empty0_sync.d", "u_ring.u_empty1_sync.d", "u_ring.u_live0_sync.d", "u_ring.u_live1_sync.d"]
+reason = "request and acknowledge of the ring node's handshake, the core's ready flag and the pairs' live and empty flags, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.sync_q1"]
+reason = "core reset, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.sync_q1"]
+reason = "ring reset, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_addr", "u_ring.core_write", "u_ring.core_wdata"]
+reason = "ring-side request data, held while req is up and read in the core clock (slot enables, read data select) only on the synchronised req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hs_rdata", "u_ring.hs_error"]
+to = ["chain_data"]
+reason = "core-side response data, held while ack is up and read in the ring clock only on the synchronised ack"
+
+# In functional mode scan_en is held at 0, so the scan inputs reach only
+# deselected SI pins inside the partitions; the shift mode times them.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan inputs feed only scan flops' SI pins, deselected by the held scan_en in functional mode; their setup is left to the shift mode"
 
 # scan chains are stitched by the flow
 [[inserted]]
