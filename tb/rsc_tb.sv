@@ -839,10 +839,17 @@ module rsc_tb;
     if (data[1:0] != 2'b11) begin
       error($sformatf("SLOT_ENABLE reads %h after a write of 0", data));
     end
-    ring_read(NODE_TOP, POP0, data);
-    $display("POP0 reads %0d before traffic", data);
-    ring_read(NODE_TOP, POP0 + 1, data);
-    $display("POP1 reads %0d before traffic", data);
+    // top counters before traffic, each core read right behind one that returns another value
+    for (int q = 0; q < 2; q++) begin
+      ring_read(NODE_TOP, POP0 + q, data);
+      if (data != 32'd16) begin
+        error($sformatf("POP%0d reads %0d before traffic, not the 16 slots of two full slot queues", q, data));
+      end
+      ring_read(NODE_TOP, CPL0 + q, data);
+      if (data != 0) begin
+        error($sformatf("CPL%0d reads %0d before traffic", q, data));
+      end
+    end
     for (int n = 1; n <= 4; n++) begin
       ring_read(n, UDP_PORT, data);
       if (data[15:0] != 16'd443) begin
