@@ -3,9 +3,10 @@
 
 ECO_BASE := $(call results,rsc_port)
 
-# Its detailed route still visits the whole die once, so it gets a thread
-# count of its own that leaves room for the top's route beside it.
-ECO_CORES := 4
+# Its detailed route still visits the whole die in its first pass, and then
+# every marker that reading the routed database back raises, so it runs on
+# the routing thread count.
+ECO_CORES := 11
 
 $(eval $(call stage_inputs,rsc_port,eco,flow/common/eco_timing.tcl flow/common/open_design.tcl flow/common/report_corners.tcl,final,'ECO_CORES=$(ECO_CORES)'))
 

@@ -85,7 +85,10 @@ puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
 
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+# A routed database read back raises markers on wires that were clean when
+# written (1,126 in run 015, mostly M1 and M2 spacing), so the markers are
+# reported after every pass.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
