@@ -124,7 +124,7 @@ idle-power-rsc_top: $(POWER_DIR)/windows.done $(FLAT_SPEF)
 
 # every sign-off step, run to the end whatever fails, with the results listed
 SIGNOFF_STEPS = eco-rsc_port final-rsc_top signoff-rsc_port signoff-rsc_top \
-	flat-timing targets-rsc_port targets-rsc_top idle-power-rsc_port idle-power-rsc_top xcheck scan-sim-rsc_port
+	flat-timing targets-rsc_port targets-rsc_top idle-power-rsc_port idle-power-rsc_top xcheck scan-sim-rsc_port scan-sim-rsc_top
 
 .PHONY: signoff signoff-rsc_port signoff-rsc_top
 signoff-rsc_port signoff-rsc_top: signoff-%:
