@@ -79,7 +79,7 @@ read_spef $port_parasitics
 
 # every endpoint constrained
 set failures 0
-set unconstrained [sta::redirect_string_begin; check_setup -unconstrained_endpoints; sta::redirect_string_end]
+set unconstrained [sta::redirect_string_begin; check_setup -verbose -unconstrained_endpoints; sta::redirect_string_end]
 if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $unconstrained -> count]} {
     puts [join [lrange [split $unconstrained "\n"] 0 10] "\n"]
     puts "FAIL  flat $mode $corner: $count unconstrained endpoints"
