@@ -9,11 +9,7 @@ hardened once and placed four times, and the top, `rsc_top`, holds the slot
 lists, completion FIFOs, host-write merges and the head of the configuration
 ring. It is built in SystemVerilog for ASAP7 at 1.06 GHz (943 ps at SS).
 
-![rsc_top placed: partitions grey, SRAMs blue, flops red, other cells green](runs/rsc_top_placement.png)
-
-![rsc_port routed](runs/rsc_port_routed.png)
-
-![rsc_top routed](runs/rsc_top_routed.png)
+![rsc_top routed: four partitions, the top's strip above them, SRAMs at the sides](runs/rsc_top_routed.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and
 run through `signoff` in both modes. The partition (run 013) fails on one
