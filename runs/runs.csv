@@ -22,3 +22,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013,2026-12-22,rsc_port,cts,3.4,,15.0,,,,scan_out port buffers restored; 3133 hold buffers
 013,2026-12-22,rsc_port,global_route,2.2,,12.8,0,,,416305 um of wire
 013,2026-12-22,rsc_port,final,-13.3,-13.3,9.6,0,0,7165,GDS; signoff FAIL: electrical (slew 2 ps over at FF) and stale pending rows; slack open
+015,2026-12-23,rsc_port,eco,,,,,1032,,ECO route in place on run 013's database stopped after two passes: 1126 then 1032 spacing markers on read-back wires
+015,2026-12-23,rsc_top,route,,,,,2,,from run 014's global route; 2 h 00 min on 11 threads; 616642 um; 2 M6 markers at the ring_clk pin
+015,2026-12-23,rsc_top,final,-96.2,-12686.3,-23.0,0,2,,GDS; flow SDC with views from the partition's 4_cts database
+015,2026-12-23,rsc_top,signoff,-96.2,-12380,-44.6,,,,signoff with the routed partition's views: slack electrical ir clocks fail; flat -96.2 setup and -53.5 hold

@@ -18,3 +18,22 @@ rsc_port,setup_slack_ns,-0.013266
 rsc_port,synth_cells,36488
 rsc_port,timed_endpoints,54743
 rsc_port,wire_length_um,330992
+rsc_top,bench_cycles,92538
+rsc_top,bench_eligible_per_kcycle,90.909
+rsc_top,bench_load_end_ns,83492.3
+rsc_top,bench_load_start_ns,65485.7
+rsc_top,bench_passed_eligible,0
+rsc_top,bench_rx_stall_cycles,0
+rsc_top,cell_area_um2,5846
+rsc_top,core_area_um2,124139
+rsc_top,die_area_um2,126020
+rsc_top,excepted_endpoints,799
+rsc_top,exceptions,13
+rsc_top,hold_slack_ns,-0.044567
+rsc_top,max_delays_ns,10.943
+rsc_top,period_ns,0.943
+rsc_top,power_mw,144.542
+rsc_top,setup_slack_ns,-0.096211
+rsc_top,synth_cells,26894
+rsc_top,timed_endpoints,44688
+rsc_top,wire_length_um,616643
