@@ -53,16 +53,15 @@ timing reads both levels' netlists and SPEF.
 | RC correlation | 5% on every signal layer | C within 8.3%, R up to +55.5% on M2 (fails) | run 013 |
 | Post-CTS slack correlation | 40 ps on 90% | 77.8% (fails) | run 013 |
 
-On commit 258c574 the bench's twelve runs pass at both levels, `signoff`
-measures 99.1% line and 98.9% branch coverage, and mutants at the top catch 22
-of 30 over all modules (85% needed, open: no survivor changes the ports, see
-`tb/pending`) and 18 of 20 in control logic. The project's own checks pass:
-`make xcheck` (no control output unknown after reset, Icarus),
-`make scan-sim-rsc_port` (all five partition chains) and
-`make scan-sim-rsc_top` (all 23 chains of the routed top, with the
-partitions as scan models), the targets of both levels, and idle power of
-the partition. `make flat-timing` fails (run 015). `make model` passes both
-Murphi models.
+On the RTL of commit 258c574 the bench's twelve runs pass at both levels.
+In run 015 `signoff` measures 99.1% line and 98.9% branch coverage, and
+mutants at the top catch 22 of 30 over all modules (85% needed, open: no
+survivor changes the ports, see `tb/pending`) and 18 of 20 in control
+logic. The project's own checks pass: `make xcheck` (no control output
+unknown after reset, Icarus), `make scan-sim-rsc_port` (all five partition
+chains), `make scan-sim-rsc_top` (all 23 chains of the routed top, with the
+partitions as scan models), the targets and the idle power of both levels.
+`make flat-timing` fails (run 015). `make model` passes both Murphi models.
 
 ## Test command
 
@@ -71,7 +70,7 @@ Murphi models.
 It runs the reference model's tests, `signoff run --only lock,design,bench`
 on both levels, the partition's flow through global placement with its
 constraint, supply, macro and floorplan checks (`make ci-flow`), and
-`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit ba4abc4 it took 1,894 s.
+`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit a7192cf it took 2,275 s.
 `make model` runs the two Murphi models and `make model-faults` the faults
 planted in them, each of which must be found (outside CI; they need rumur).
 
