@@ -295,8 +295,11 @@ unit when the list runs empty.
 A splice and a pop must not overlap, so the free-list sequencer runs one of
 them at a time. A release that arrives while a pop is between its read and its
 head update waits one cycle. Without this rule the pop's head update drops the
-spliced batch from the list (see Model checks). Link events use the SRAM in any
-cycle the sequencer leaves free.
+spliced batch from the list (see Model checks). Link events take the SRAM
+first, alternating between the two partitions when both have one, and the
+sequencer's splices and pops use the cycles they leave free. A link event
+therefore never waits for the SRAM, and a release or a pop waits only while
+link events are pending.
 
 The link unit supplies a slot whenever a partition's ``slot_*`` register is
 empty and that partition's slot queue has room (its registered ``slot_ready``),
@@ -764,10 +767,10 @@ Run                 What it covers
                     consecutive decision slots, with ``SWEEP`` at 1 on ports 0 and 1
                     and at 3 on ports 2 and 3.
 ``pop_splice``      Releases arriving in the cycle after a pop has read the head, with a
-                    nearly empty free list, and batches that close while their link
-                    events are queued behind a busy link SRAM (release bursts while
-                    both ports of a pair open one-segment batches). Afterwards all 2048
-                    slots of the pair must be handed out exactly once.
+                    nearly empty free list, and release bursts that wait behind link
+                    events while both ports of a pair open one-segment batches.
+                    Afterwards all 2048 slots of the pair must be handed out exactly
+                    once.
 ``error_reuse``     A bad frame whose batch closes before the error close is decided,
                     with a host that releases at once and an empty slot queue, followed
                     by a new packet of the same flow. The new batch must stay open.
