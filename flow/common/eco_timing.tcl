@@ -85,9 +85,26 @@ puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
 
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# A routed database read back raises markers on wires that were clean when
-# written (1,126 in run 015, mostly M1 and M2 spacing), so the markers are
-# reported after every pass.
+# The clock tree's non-default rule (double spacing) is a routing intent,
+# not a layout rule. Read back from the database, the detailed router
+# applies it to every shape of those nets, pin access included, and raised
+# 1,126 spacing markers against the M1 and M2 rails and cell pins (run 015),
+# every one on a net with that rule; it had routed the same wires clean.
+# The ECO touches no clock net, so the rule is taken off the untouched ones
+# before routing; a clock net that the ECO would touch stops it.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    if {[dict exists $nets [$net getName]]} {
+        error "eco: clock net [$net getName] touched by the ECO"
+    }
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+}
+puts "eco: non-default rule taken off $ndr_nets untouched clock nets"
+# Markers are reported after every pass.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
