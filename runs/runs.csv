@@ -26,3 +26,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,2026-12-23,rsc_top,route,,,,,2,,from run 014's global route; 2 h 00 min on 11 threads; 616642 um; 2 M6 markers at the ring_clk pin
 015,2026-12-23,rsc_top,final,-96.2,-12686.3,-23.0,0,2,,GDS; flow SDC with views from the partition's 4_cts database
 015,2026-12-23,rsc_top,signoff,-96.2,-12380,-44.6,,,,signoff with the routed partition's views: slack electrical ir clocks fail; flat -96.2 setup and -53.5 hold
+016,2026-12-23,rsc_port,eco,11.6,0,9.5,0,0,7165,ECO on run 013's routed database: non-default rule off untouched clock nets; 94 markers after pass 0 then none; 21 min on 11 threads
+016,2026-12-23,rsc_port,signoff,11.6,0,9.5,,0,7165,SIGNOFF PASS (27 checks); slew 317.5 ps of 320; mutants 90%
