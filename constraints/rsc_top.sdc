@@ -46,6 +46,15 @@ if {$sdc_mode eq "func"} {
     set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
     set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 
+    # The scan inputs reach only scan flops' SI pins, so their setup is
+    # sign-off's in shift mode alone (10 ns), as for the enables; functional
+    # mode holds scan_en low and leaves it untimed. Timed at the core period
+    # here, they missed setup by up to 136 ps through the partitions' views
+    # (global route, run 015), so repair could not add the hold delay that
+    # both modes need on them (-44.6 ps at FF, run 015).
+    set_multicycle_path -setup 10 -from [get_ports scan_in*]
+    set_multicycle_path -hold 9 -from [get_ports scan_in*]
+
     # For the same reason the enables reach the ring registers within 10 ns,
     # not within the core period that bounds the crossings below.
     set_max_delay [expr {10 * $clk_period}] -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
@@ -108,7 +117,11 @@ set_input_delay {*}$core_side -min 0.0 [get_ports {scan_en test_mode}]
 
 # asynchronous resets
 # Each reset enters its own two-stage synchroniser, so it needs a bound of
-# one period of its clock and no hold check.
+# one period of its clock and no hold check. The input delays give the bound
+# a launch point: without them the synchronisers' first stages were left
+# unconstrained (flat timing, run 015).
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $ring_period -from [get_ports ring_rst_n]

@@ -17,6 +17,13 @@ namespace eval clock_arrival {
         return $result
     }
 
+    # late rising arrival of one clock at a pin and corner, in ps
+    proc pin_arrival {name clock corner} {
+        sta::worst_slack_cmd max
+        set vertex [lindex [[sta::find_pin $name] vertices] 0]
+        return [expr {1e12 * [dict get [at_vertex $vertex rise] $clock $corner]}]
+    }
+
     # instances that are blocks or SRAMs, not standard cells
     proc macros {} {
         set names {}

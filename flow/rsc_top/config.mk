@@ -61,6 +61,10 @@ export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_RESIZE_TCL = $(RSC_FLOW_DIR)/common/place_repair.tcl
 export TNS_END_PERCENT = 100
+# Routed, 122 pins came out over the 320 ps slew limit, up to 440 ps at the
+# detour buffers' inputs, where global route had left 32 to repair (run
+# 015), so repair aims 30% below the limit.
+export SLEW_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
 # clock tree, then repair against it at both corners
@@ -71,7 +75,9 @@ export POST_CTS_TCL = $(RSC_FLOW_DIR)/rsc_top/cts_balance.tcl
 export RSC_FLOW_SDC = constraints/rsc_top.flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
-# global route
+# global route: the partitions' clock pins balanced again on its parasitics
+# before its repair
+export PRE_GLOBAL_ROUTE_TCL = $(RSC_FLOW_DIR)/rsc_top/grt_balance.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RSC_FLOW_DIR)/common/report_corners.tcl
 
 # detailed route and fill: plain fillers, since decaps placed after routing

@@ -17,12 +17,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 
-proc pin_arrival {name clock corner} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[sta::find_pin $name] vertices] 0]
-    return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] $clock $corner]}]
-}
-
 set ports {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "rsc_port"} {
@@ -62,7 +56,7 @@ foreach clock {clk ring_clk} {
         set name $port/$clock
         set iterm [$block findITerm $name]
         lassign [$iterm getAvgXY] found x y
-        set before [pin_arrival $name $clock slow]
+        set before [::clock_arrival::pin_arrival $name $clock slow]
         set arrival $before
 
         # One buffer adds about 20 ps here; add them while the next one
@@ -74,7 +68,7 @@ foreach clock {clk ring_clk} {
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name ${port}_${clock}_delay_buffer -net_name ${port}_${clock}_delay_net
             estimate_parasitics -placement
-            set next [pin_arrival $name $clock slow]
+            set next [::clock_arrival::pin_arrival $name $clock slow]
             set step [expr {$next - $arrival}]
             set arrival $next
             incr count

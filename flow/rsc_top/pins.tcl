@@ -83,5 +83,12 @@ set strip_bottom 0
 foreach port $ports_by_x {
     set strip_bottom [expr {max($strip_bottom, double([[$port getBBox] yMax]) / $dbu + 1.0)}]
 }
-set_io_pin_constraint -pin_names [ports $block ring_* scan_* rst_n test_mode] \
-    -region [format "left:%.2f-%.2f" $strip_bottom $die_top]
+# ring_clk stands 2 um clear of the others: its wire keeps the clock tree's
+# double spacing, which a neighbour one track away broke on M6 (two markers
+# left after detailed routing in run 015).
+set ring_clk_top [expr {$die_top - 1.0}]
+set others_top [expr {$ring_clk_top - 4.0}]
+set_io_pin_constraint -pin_names ring_clk \
+    -region [format "left:%.2f-%.2f" [expr {$ring_clk_top - 2.0}] $ring_clk_top]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [ports $block ring_* scan_* rst_n test_mode] ring_clk] \
+    -region [format "left:%.2f-%.2f" $strip_bottom $others_top]
