@@ -72,7 +72,7 @@ $(eval $(call top_inputs,$(TOP_STAMPS)/floorplan.inputs,flow/rsc_top/floorplan.t
 $(eval $(call top_inputs,$(TOP_STAMPS)/global_place.inputs,flow/rsc_top/pins.tcl flow/common/scan_stitch.tcl \
 	flow/common/scan_trace.tcl flow/rsc_top/detours.tcl flow/common/connect_supplies.tcl,$(TOP_STAMPS)/floorplan.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/place.inputs,flow/common/place_repair.tcl,$(TOP_STAMPS)/global_place.inputs))
-$(eval $(call top_inputs,$(TOP_STAMPS)/cts.inputs,flow/rsc_top/detach_sram_clocks.tcl flow/rsc_top/cts_balance.tcl flow/common/clock_arrival.tcl flow/common/cts_repair.tcl \
+$(eval $(call top_inputs,$(TOP_STAMPS)/cts.inputs,flow/rsc_top/detach_sram_clocks.tcl flow/common/split_gates.tcl flow/rsc_top/cts_balance.tcl flow/common/clock_arrival.tcl flow/common/cts_repair.tcl \
 	flow/common/scan_restitch.tcl flow/common/scan_trace.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/place.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/global_route.inputs,flow/rsc_top/grt_balance.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/cts.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/route.inputs,flow/rsc_top/config.mk,$(TOP_STAMPS)/global_route.inputs,'ROUTE_CORES=$(ROUTE_CORES)'))

@@ -70,6 +70,7 @@ export SKIP_REPORT_METRICS = 1
 # clock tree, then repair against it at both corners
 export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
 export PRE_CTS_TCL = $(RSC_FLOW_DIR)/rsc_top/detach_sram_clocks.tcl
+export RSC_GATE_MAX_SINKS = 96
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSC_FLOW_DIR)/rsc_top/cts_balance.tcl
 export RSC_FLOW_SDC = constraints/rsc_top.flow.sdc

@@ -1,3 +1,5 @@
+source $::env(RSC_FLOW_DIR)/common/split_gates.tcl
+
 # SRAM clock pins leave the net here and join the register tree after the
 # build (cts_repair.tcl). The partitions stay on it: their timing views give
 # the tree builder their own insertion delay, so it reaches them that much
