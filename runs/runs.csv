@@ -28,3 +28,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,2026-12-23,rsc_top,signoff,-96.2,-12380,-44.6,,,,signoff with the routed partition's views: slack electrical ir clocks fail; flat -96.2 setup and -53.5 hold
 016,2026-12-23,rsc_port,eco,11.6,0,9.5,0,0,7165,ECO on run 013's routed database: non-default rule off untouched clock nets; 94 markers after pass 0 then none; 21 min on 11 threads
 016,2026-12-23,rsc_port,signoff,11.6,0,9.5,,0,7165,SIGNOFF PASS (27 checks); slew 317.5 ps of 320; mutants 90%
+017,2026-12-23,rsc_top,global_route,-67.4,-186.9,-8.0,0,,,views of run 016; partition clk pins balanced on global-route parasitics (444 to 471 ps for 460); 950 hold buffers
+017,2026-12-23,rsc_top,route,,,,,0,,1 h 34 min on 11 threads; 561832 um; ring_clk pin clear
+017,2026-12-23,rsc_top,final,-66.1,,-8.5,0,0,,GDS; flow SDC
+017,2026-12-23,rsc_top,signoff,-38.6,-38.6,-7.1,,0,5688,signoff FAIL only on a stale output-hold row (removed); open: mutants ir clocks electrical; levels drc routing lvs pass; flat -46.2 setup -34.9 hold
