@@ -60,7 +60,9 @@ views of run 016 (``build/signoff/rsc_top_017``)::
     SIGNOFF FAIL rsc_top (not signed off): 24 passed; failed: slack; open: mutants, ir, clocks, electrical
 
 ``slack`` failed only on the pending row for output hold at FF, under which
-nothing fails any more; the row was removed. ``levels`` passes now that the
+nothing fails any more; the row was removed, and ``signoff run --only
+slack`` then gave ``OPEN slack 32 of 36 items passed``. Every check that
+misses is now on the pending list, so a whole run would end OPEN, not PASS. ``levels`` passes now that the
 partition's own run passes, and ``routing`` and ``drc`` pass.
 
 ================================ ============================ ============================

@@ -18,7 +18,8 @@ its partition clocks balanced again at global route (run 017). It routes
 clean and passes equivalence, RTL comparison, gate-level simulation, LVS,
 grid, placement, crossings and the bench, and it misses setup by 38.6 ps at
 one endpoint, hold by 7.1 ps at FF, slew on 11 pins, IR drop, port skew and
-clock slew; every miss stands in `tb/pending`. RTL freeze is declared at commit 258c574: from
+clock slew; every miss stands in `tb/pending`, so `signoff` leaves it open
+(SIGNOFF OPEN, not PASS). RTL freeze is declared at commit 258c574: from
 there on an RTL change needs a reason from a report, a review or a failing
 test. Since then one comment has changed (the top ring node's settle wait,
 commit 0724010), after a fault-injection review of the ring found it stale;
