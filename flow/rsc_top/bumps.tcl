@@ -23,21 +23,21 @@ proc straps {block net_name dbu} {
     return [lsort -real -unique $centres]
 }
 
+# Bumps stand on every eighth M9 strap of their net, 43.2 um apart, and a
+# 16 um pad covers that strap and its net's neighbours on both sides.
 foreach net {VDD VSS} parity {0 1} {
     set points {}
     set bumps 0
+    set centres [straps $block $net $dbu]
     for {set row $parity} {$row < $rows} {incr row 2} {
         set y [expr {$first_row + $row * $row_pitch}]
-        set index 0
-        foreach x [straps $block $net $dbu] {
-            if {$index % 2 == $parity} {
-                # three points along the strap under a 16 um pad
+        for {set index [expr {4 * $parity}]} {$index < [llength $centres]} {incr index 8} {
+            foreach strap [lrange $centres [expr {max(0, $index - 1)}] [expr {$index + 1}]] {
                 foreach offset {-6.0 0.0 6.0} {
-                    lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
                 }
-                incr bumps
             }
-            incr index
+            incr bumps
         }
     }
     puts "# $net: $bumps bumps"
