@@ -123,7 +123,7 @@ idle-power-rsc_top: $(POWER_DIR)/windows.done $(FLAT_SPEF)
 		| grep -v 'Warning 1212' | tee $(POWER_DIR)/rsc_top.log
 
 # every sign-off step, run to the end whatever fails, with the results listed
-SIGNOFF_STEPS = eco-rsc_port final-rsc_top signoff-rsc_port signoff-rsc_top \
+SIGNOFF_STEPS = eco-rsc_port eco-rsc_top signoff-rsc_port signoff-rsc_top \
 	flat-timing targets-rsc_port targets-rsc_top idle-power-rsc_port idle-power-rsc_top xcheck scan-sim-rsc_port scan-sim-rsc_top
 
 .PHONY: signoff signoff-rsc_port signoff-rsc_top

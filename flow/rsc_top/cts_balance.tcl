@@ -42,6 +42,19 @@ foreach port $ports {
 }
 estimate_parasitics -placement
 
+source $::env(RSC_FLOW_DIR)/rsc_top/clock_wires.tcl
+repeat_clock_wires 50.0 120.0
+estimate_parasitics -placement
+
+# Two rounds, since a buffer's delay depends on what it drives.
+source $::env(RSC_FLOW_DIR)/rsc_top/register_balance.tcl
+foreach round {1 2} {
+    if {[register_balance::balance clk 20.0 22.0 16] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
 set top_latency [::clock_arrival::latencies [::clock_arrival::macros]]
 
 foreach clock {clk ring_clk} {

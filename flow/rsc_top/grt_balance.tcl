@@ -51,6 +51,28 @@ if {!$report_only} {
     detailed_placement
 }
 
+# Between the tree step and the routed database, register groups moved by
+# -36 to +10 ps (run 017), so the groups are balanced again here. Long
+# signal wires get repeaters: routed, wires of 160 to 205 um came out at up
+# to 353 ps of slew against 320, though repair had left them at 224 on
+# these parasitics (run 017).
+if {!$report_only} {
+    source $::env(RSC_FLOW_DIR)/rsc_top/register_balance.tcl
+    foreach round {1 2} {
+        global_route -start_incremental
+        set added [register_balance::balance $clock 20.0 22.0 16]
+        if {$round == 1} {
+            repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN)
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {$added == 0} {
+            break
+        }
+    }
+}
+
 set mean [top_mean $clock]
 set target [expr {$mean - [dict get $::port_mean_latency $clock slow]}]
 puts [format "grt balance: top registers %.1f ps, partition %.1f ps, pin target %.1f ps" \

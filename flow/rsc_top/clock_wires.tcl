@@ -1,0 +1,85 @@
+# Long clock wires get repeaters.
+#
+# Buffers added after the tree (detours, partition delays) and a few sinks
+# that the tree's clustering left far from their leaf buffer drove wires of
+# 100 to 250 um. Routed, a ring_clk detour buffer saw 353 ps of slew against
+# 320, and a synchroniser 98 um from its leaf buffer 118 ps of clock slew at
+# TT against 60 (run 017). Loads beyond max_length, other than the tree's
+# own buffers, are given repeaters spaced along the way to them.
+
+proc repeat_clock_wires {max_length spacing} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_cell [lindex $::env(KIT_CLOCK_BUFFERS) 1]
+    set added 0
+
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        set x0 [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y0 [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $loads {
+            # the tree's own levels are spaced by the tree builder
+            if {[regexp {^(clkbuf|delaybuf|clkload)_} [[$iterm getInst] getName]]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+            set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+            if {abs($x - $x0) + abs($y - $y0) > $max_length} {
+                lappend far $iterm
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set x1 [expr {$sum_x / [llength $far]}]
+        set y1 [expr {$sum_y / [llength $far]}]
+        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance < $max_length} {
+            continue
+        }
+        set count [expr {int(ceil($distance / $spacing))}]
+
+        # from the loads back towards the driver
+        set load_pins [lmap iterm $far {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        for {set index 1} {$index <= $count} {incr index} {
+            set fraction [expr {1.0 - double($index) / ($count + 1)}]
+            set location [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+            insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins -location $location \
+                -buffer_name clock_repeater -net_name clock_repeater_net
+            set new [[[lindex $far 0] getNet] getITerms]
+            foreach iterm $new {
+                if {[$iterm isOutputSignal]} {
+                    set repeater [$iterm getInst]
+                }
+            }
+            set far [list [$repeater findITerm A]]
+            set load_pins [list [sta::find_pin [$repeater getName]/A]]
+            incr added
+        }
+        puts [format "clock wires: %s, %d repeaters for %.0f um" [$net getName] $count $distance]
+    }
+    puts "clock wires: $added repeaters"
+    return $added
+}
