@@ -488,6 +488,14 @@ clock tree step reads from the partition's timing model. Partition and top
 registers therefore see the clock at the same time, and the top registers that
 face a partition can be placed right beside it.
 
+The tree builder balances the inputs of the clock gates, not the registers
+below them, so register groups behind different gates can arrive over 100 ps
+apart. After the tree, each group (the registers of one gate, or of one leaf
+buffer if ungated) is delayed towards the latest group by buffers ahead of its
+gate. This is done on placement estimates and again on global-route
+parasitics, which keeps the port registers within the skew limit of 47 ps (5%
+of the period) around the registers' mean arrival.
+
 Resets
 ------
 
@@ -532,6 +540,13 @@ pins on M6) and the top 2% from the bump map on M9 down to the partition pins.
 The top's M7 straps over the partitions must stay at most about 35 um apart for
 the partition share to hold. For the IR analysis the SRAMs are taken at the
 project's fixed powers.
+
+The top's bumps stand in six rows 30 um apart, VDD and VSS rows in turn, and
+43.2 um apart along a row, with 16 um pads. M8 and M9 straps may be at most
+2 um wide, and M9 is thin, so each pair of straps repeats every 5.4 um and a
+pad lands on the three straps of its net beneath it. Each partition draws
+about 28 mW, and with straps every 21.6 um the drop at its supply terminals
+was 18 to 19 mV (2.6 to 2.8%, run 017).
 
 ======= ============================================ ========
 Level   SRAMs                                        Power

@@ -11,6 +11,9 @@ namespace eval register_balance {
     # the gate or leaf buffer above a register, and the pin to delay
     proc group_of {iterm} {
         set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
         set leaf ""
         for {set depth 0} {$depth < 40} {incr depth} {
             set driver ""
@@ -34,6 +37,9 @@ namespace eval register_balance {
                 set leaf [$inst getName]
             }
             set net [[$inst findITerm A] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
         }
         if {$leaf eq ""} {
             return {}
@@ -47,7 +53,16 @@ namespace eval register_balance {
         set arrivals {}
         set latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
         dict for {pin corners} $latency {
-            set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+            # In the flow's own sessions the names come back as pin objects.
+            if {[string match {_*_p_Pin} $pin]} {
+                set iterm [sta::sta_to_db_pin $pin]
+            } else {
+                set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+            }
+            if {$iterm eq "NULL"} {
+                puts "register balance: $pin not found"
+                continue
+            }
             set group [group_of $iterm]
             if {![llength $group]} {
                 continue
@@ -96,7 +111,12 @@ namespace eval register_balance {
             if {$count < 1} {
                 continue
             }
-            set box [[sta::sta_to_db_pin [sta::find_pin $load]] getBBox]
+            set load_iterm [sta::sta_to_db_pin [sta::find_pin $load]]
+            if {$load_iterm eq "NULL"} {
+                puts "register balance: $load not found"
+                continue
+            }
+            set box [$load_iterm getBBox]
             set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
             for {set index 0} {$index < $count} {incr index} {
                 insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin $load] -location $location \
