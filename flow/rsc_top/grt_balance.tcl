@@ -22,6 +22,11 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_cell [lindex $::env(KIT_CLOCK_BUFFERS) 0]
 set clock clk
 
+# With the register groups' and repeaters' 500 clock buffers, the stock 25%
+# reduction of every layer left 4 overflows on M2 and M4 at 15% usage
+# (run 018), and the router asked for 16%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+
 if {!$report_only} {
     set_propagated_clock [all_clocks]
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
