@@ -32,3 +32,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,2026-12-23,rsc_top,route,,,,,0,,1 h 34 min on 11 threads; 561832 um; ring_clk pin clear
 017,2026-12-23,rsc_top,final,-66.1,,-8.5,0,0,,GDS; flow SDC
 017,2026-12-23,rsc_top,signoff,-38.6,-38.6,-7.1,,0,5688,signoff FAIL only on a stale output-hold row (removed); open: mutants ir clocks electrical; levels drc routing lvs pass; flat -46.2 setup -34.9 hold
+018,2026-12-23,rsc_top,cts,-24.8,,5.5,,,,split gates (50 added); 32 clock repeaters; register groups balanced (432 buffers); 3257 hold buffers
+018,2026-12-23,rsc_top,global_route,-23.7,-62.6,5.6,0,,,register groups again (108 buffers); wires over 150 um repeated; layer reduction 20%; 251 hold buffers
+018,2026-12-23,rsc_top,route,,,,,0,,2 h 28 min on 11 threads; 541949 um
+018,2026-12-23,rsc_top,final,-32.4,-208.2,-19.1,0,0,,GDS; flow SDC
+018,2026-12-23,rsc_top,signoff,-20.5,,-27.1,,0,5557,signoff FAIL on stale rows (slew passes; record figures); open: mutants ir slack clocks; VDD drop passes; port skew 4 registers; drc run apart; flat -32.3 setup -43.4 hold
