@@ -14,12 +14,14 @@ ring. It is built in SystemVerilog for ASAP7 at 1.06 GHz (943 ps at SS).
 The design is **not signed off** as a whole. The partition, `rsc_port`, is:
 `signoff` passes all 27 of its checks on the database of its timing ECO
 (run 016). The top, `rsc_top`, was rebuilt on that partition's views with
-its partition clocks balanced again at global route (run 017). It routes
-clean and passes equivalence, RTL comparison, gate-level simulation, LVS,
-grid, placement, crossings and the bench, and it misses setup by 38.6 ps at
-one endpoint, hold by 7.1 ps at FF, slew on 11 pins, IR drop, port skew and
-clock slew; every miss stands in `tb/pending`, so `signoff` leaves it open
-(SIGNOFF OPEN, not PASS). RTL freeze is declared at commit 258c574: from
+its clock gates split by cluster, its register groups balanced after the
+tree and again at global route, and a denser M8 and M9 grid (run 018). It
+routes clean and passes equivalence, RTL comparison, gate-level simulation,
+LVS, grid, routing, placement, crossings, slew and the bench, and it misses
+setup by 20.5 ps, output setup by 33.4 ps, hold by 27.1 ps at FF, port skew
+on 4 registers, clock slew on one pin and static drop on VSS; every miss
+stands in `tb/pending`, so `signoff` leaves it open (SIGNOFF OPEN, not
+PASS). RTL freeze is declared at commit 258c574: from
 there on an RTL change needs a reason from a report, a review or a failing
 test. Since then one comment has changed (the top ring node's settle wait,
 commit 0724010), after a fault-injection review of the ring found it stale;
@@ -35,36 +37,37 @@ timing reads both levels' netlists and SPEF.
 |---|---|---|---|
 | Core clock at SS, rsc_port | 943 ps, WNS >= 0 | +11.6 ps (signoff, after the timing ECO) | run 016 |
 | Hold at FF, rsc_port | WNS >= 0 | +9.5 ps (signoff) | run 016 |
-| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | -38.6 ps (signoff, one endpoint); flat -46.2 ps (TNS -120 ps) | run 017 |
-| Hold at FF, rsc_top | WNS >= 0 | -7.1 ps (signoff, 60 endpoints); flat -34.9 ps | run 017 |
+| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | -20.5 ps (signoff, 17 endpoints); output -33.4 ps; flat -32.3 ps (TNS -372 ps) | run 018 |
+| Hold at FF, rsc_top | WNS >= 0 | -27.1 ps (signoff, 684 endpoints); flat -43.4 ps | run 018 |
 | Sustained receive, stalls | 0 cycles | 0 | bench `workload`, commit 258c574 |
 | Eligible packets passed through | 0 | 0 | bench `workload`, commit 258c574 |
 | Eligible packets per 1000 cycles | at least 90.9 | 90.909 | bench `workload`, commit 258c574 |
 | Cells per partition | about 23,000 (ceiling 46,000) | 34,101 (`ROUND_SLICES` 1) | run 001 |
 | Cells at the top (own logic) | about 15,000 (ceiling 30,000) | 24,036 | run 001 |
 | Partition utilisation and aspect | 54%, about 1.2:1 | 54%, 149.6 x 124.7 um core | run 002 |
-| Top channels | at most 12 um | 8.0 um | runs 010, 017 |
-| Flops behind clock gates | at least 85% | 99.4% rsc_port, 91.8% rsc_top | runs 013, 017 |
-| SLVT share | at most 25% of cells | 0.5% rsc_port, 0.4% rsc_top | runs 013, 017 |
-| Global-route overflow, rsc_port and rsc_top | 0 | 0 and 0 | runs 013, 017 |
-| Routing violations | 0 | rsc_port 0; rsc_top 0 | runs 016, 017 |
-| Static IR drop | 1% partition, 2% top | partition 0.48%; top 2.62% VDD, 2.76% VSS | runs 016, 017 |
-| Idle standard-cell power | at most 15% of sustained | 0.3% rsc_port, 1.2% rsc_top (3.76 of 304.0 mW) | run 017 |
+| Top channels | at most 12 um | 8.0 um | runs 010, 018 |
+| Flops behind clock gates | at least 85% | 99.4% rsc_port, 91.8% rsc_top | runs 013, 018 |
+| SLVT share | at most 25% of cells | 0.5% rsc_port, 0.7% rsc_top | runs 013, 018 |
+| Global-route overflow, rsc_port and rsc_top | 0 | 0 and 0 | runs 013, 018 |
+| Routing violations | 0 | rsc_port 0; rsc_top 0 | runs 016, 018 |
+| Static IR drop | 1% partition, 2% top | partition 0.48%; top 1.29% VDD, 2.61% VSS | runs 016, 018 |
+| Idle standard-cell power | at most 15% of sustained | 0.3% rsc_port (run 017), 1.8% rsc_top (5.64 of 305.4 mW) | runs 017, 018 |
 | RC correlation | 5% on every signal layer | C within 8.3%, R up to +55.5% on M2 (fails) | run 013 |
 | Post-CTS slack correlation | 40 ps on 90% | 77.8% (fails) | run 013 |
 
 On the RTL of commit 258c574 the bench's twelve runs pass at both levels.
-In run 017 `signoff` measures 99.1% line and 98.9% branch coverage at the
+In run 018 `signoff` measures 99.1% line and 98.9% branch coverage at the
 top, and mutants there catch 22 of 30 over all modules (85% needed, open:
 no survivor changes the ports, see `tb/pending`) and 18 of 20 in control
 logic; the partition's own run catches 90% (run 016). Of the project's own
 checks, `make scan-sim-rsc_top` (all 23 chains of the routed top, with the
 partitions as scan models), `make targets-rsc_top` and the idle power of
-both levels pass on run 017's layout, and `make flat-timing` fails (-46.2 ps
-setup, -34.9 ps hold at FF, run 017). `make xcheck` (no control output
+both levels pass on run 018's layout, and `make flat-timing` fails (-32.3 ps
+setup, -43.4 ps hold at FF, run 018). `make xcheck` (no control output
 unknown after reset, Icarus), `make scan-sim-rsc_port` and `make model`
-passed when last run (run 015) and were not run again, since neither the RTL
-nor the partition's scan chains changed.
+were run again with run 018 and pass. The top's timing ECO stage (`make
+eco-rsc_top`, the partition's ECO script on the routed top) is written but
+has not been run.
 
 ## Test command
 
@@ -73,7 +76,7 @@ nor the partition's scan chains changed.
 It runs the reference model's tests, `signoff run --only lock,design,bench`
 on both levels, the partition's flow through global placement with its
 constraint, supply, macro and floorplan checks (`make ci-flow`), and
-`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit f64188b it took 3,317 s, at low priority beside a detailed route.
+`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit 1582dbe it took 31 minutes, at low priority beside the top's clock tree step.
 `make model` runs the two Murphi models and `make model-faults` the faults
 planted in them, each of which must be found (outside CI; they need rumur).
 
@@ -105,18 +108,21 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- Port terms into clock-gate enables miss at the top, because the tree
-  clocks a gate of hundreds of registers far ahead of them (run 017). The
-  flow now splits such gates by cluster before the tree; that has been
-  judged at global route only, on a trial copy.
+- Clock gates are now split by cluster and register groups balanced
+  (run 018). That raised the top's clock latency by about 90 ps, and with
+  the partition pins balanced at SS only, the partitions' registers come
+  late at FF: the receive inputs miss hold by up to 27.1 ps while their
+  setup at SS has about 10 ps to spare (run 018).
 - The partition's receive budget (380 ps) leaves out the top's route into
-  it (about 30 ps), so the receive inputs into the root clock gates miss by
-  up to 35 ps at the top's global route and by up to 7.3 ps in flat timing
-  (run 017).
-- The top's static drop is worst at the partitions' supply terminals
-  (run 017).
+  it (about 30 ps); widening it needs the partition rebuilt.
+- Four port registers that the tree left far from their leaf buffer are
+  driven late by clock repeaters (port skew up to 118.6 ps, run 018); they
+  should join a nearer leaf net instead.
+- The top's VSS drop is worst in one row of cells above `u_port3` (18.3 mV,
+  run 018); the partitions' terminals are at 9.1 mV or less.
 - The east partitions' scan outputs cross the die to the west-edge scan
-  pins, which costs one endpoint 10 ps in functional mode (run 017).
+  pins, which costs three endpoints up to 33.4 ps in functional mode
+  (run 018).
 - The top's own `clk` scan chains hold about 3,700 flops against about
   2,530 in a partition chain, so they set the shift length.
 - `signoff` problems met: `read_spef -path` loses boundary nets (flat timing
