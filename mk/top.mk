@@ -2,6 +2,10 @@
 # The top has rules of its own, because its synthesis reads the abstract.
 
 TOP_CORES := 4
+
+# The top's detailed route is the longest step of the build and runs when
+# little else does.
+TOP_ROUTE_CORES := 13
 TOP := $(FLOW_BUILD)/rsc_top
 TOP_STAMPS := $(TOP)/stamps
 ABSTRACT := $(FLOW_BUILD)/rsc_port_abstract
@@ -68,14 +72,14 @@ $(eval $(call top_inputs,$(TOP_STAMPS)/synth.inputs,$(call rtl_files,rsc_top) fl
 	$(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/rsc_port_$(corner).lib) $(ABSTRACT)/rsc_port.lef,$(ABSTRACT)/stamps/abstract.inputs))
 $(TOP_STAMPS)/synth.inputs: $(ABSTRACT)/stamps/abstract.done
 $(eval $(call top_inputs,$(TOP_STAMPS)/floorplan.inputs,flow/rsc_top/floorplan.tcl flow/rsc_top/macros.tcl \
-	flow/rsc_top/pdn.tcl flow/common/scan_swap.tcl flow/common/scan_trace.tcl flow/common/check_supplies.tcl,$(TOP_STAMPS)/synth.inputs))
+	flow/rsc_top/pdn.tcl flow/rsc_top/rail_feeds.tcl flow/common/scan_swap.tcl flow/common/scan_trace.tcl flow/common/check_supplies.tcl,$(TOP_STAMPS)/synth.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/global_place.inputs,flow/rsc_top/pins.tcl flow/common/scan_stitch.tcl \
 	flow/common/scan_trace.tcl flow/rsc_top/detours.tcl flow/common/connect_supplies.tcl,$(TOP_STAMPS)/floorplan.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/place.inputs,flow/common/place_repair.tcl,$(TOP_STAMPS)/global_place.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/cts.inputs,flow/rsc_top/detach_sram_clocks.tcl flow/common/split_gates.tcl flow/rsc_top/cts_balance.tcl flow/rsc_top/clock_wires.tcl flow/rsc_top/register_balance.tcl flow/common/clock_arrival.tcl flow/common/cts_repair.tcl \
 	flow/common/scan_restitch.tcl flow/common/scan_trace.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/place.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/global_route.inputs,flow/rsc_top/grt_balance.tcl flow/rsc_top/register_balance.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/cts.inputs))
-$(eval $(call top_inputs,$(TOP_STAMPS)/route.inputs,flow/rsc_top/config.mk,$(TOP_STAMPS)/global_route.inputs,'ROUTE_CORES=$(ROUTE_CORES)'))
+$(eval $(call top_inputs,$(TOP_STAMPS)/route.inputs,flow/rsc_top/config.mk,$(TOP_STAMPS)/global_route.inputs,'ROUTE_CORES=$(TOP_ROUTE_CORES)'))
 $(eval $(call top_inputs,$(TOP_STAMPS)/final.inputs,flow/rsc_top/final_layers.tcl flow/common/final_timing.tcl \
 	$(wildcard $(RSC_PORT_GDS)),$(TOP_STAMPS)/route.inputs))
 
@@ -105,7 +109,7 @@ $(TOP_STAMPS)/global_route.done: $(TOP_STAMPS)/global_route.inputs $(TOP_STAMPS)
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.inputs $(TOP_STAMPS)/global_route.done
-	$(top_orfs) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # filled database, extracted timing, final netlist and the GDS with the

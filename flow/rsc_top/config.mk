@@ -43,7 +43,7 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1.0 1.0
 export PDN_TCL = $(RSC_FLOW_DIR)/rsc_top/pdn.tcl
-export POST_PDN_TCL = $(RSC_FLOW_DIR)/common/check_supplies.tcl
+export POST_PDN_TCL = $(RSC_FLOW_DIR)/rsc_top/rail_feeds.tcl
 
 # placement: west-edge pins on M6, which passes over the link SRAM
 export PLACE_DENSITY = 0.50
