@@ -18,8 +18,8 @@ module rsc_tb;
   localparam int KIND_RESPONSE = 2;
   localparam int KIND_ERROR = 3;
   localparam int KIND_DROPPED = 0;
-  // the clear walk writes 256 contexts, one a cycle, before any beat may be taken
-  localparam int CLEAR_WALK = 256;
+  // the free-list build writes 2048 link entries, one a cycle, before any beat or release may be taken
+  localparam int FREE_LIST_BUILD = 2048;
   localparam int WARMUP_FRAMES = 64;
 
   logic clk;
@@ -199,7 +199,7 @@ module rsc_tb;
         if (traffic_on) begin
           stall_armed = 1'b1;
         end
-        if (ever_reset && rst_n && since_release < CLEAR_WALK) begin
+        if (ever_reset && rst_n && since_release < FREE_LIST_BUILD) begin
           error($sformatf("port %0d took a beat %0d cycles after the core reset ended", p, since_release));
         end
       end
@@ -216,6 +216,9 @@ module rsc_tb;
     for (int q = 0; q < 2; q++) begin
       if (reset_age > 8 && rel_tready[q] !== 1'b0) begin
         error($sformatf("rel%0d_tready is not low during the core reset", q));
+      end
+      if (ever_reset && rst_n && since_release < FREE_LIST_BUILD && rel_tready[q] !== 1'b0) begin
+        error($sformatf("rel%0d_tready is high %0d cycles after the core reset ended", q, since_release));
       end
       if ((hw_tvalid[q] && hw_tready[q]) || (cpl_tvalid[q] && cpl_tready[q])) begin
         last_progress = cycle;
