@@ -1,5 +1,5 @@
-# Rows on a followpin rail that the grid feeds from too far away are kept
-# empty.
+# Rows on a followpin rail that the grid feeds from too far away are taken
+# out, with their tap cells.
 #
 # The M5 straps stop about 1.6 um above the partitions, so the VSS rail of
 # the first row above them is fed only in the channels, 160 um apart. That
@@ -19,7 +19,7 @@ foreach row [$block getRows] {
     dict lappend rows_at [$box yMax] $box
 }
 
-set blocked 0
+set doomed {}
 foreach net {VDD VSS} {
     set rails {}
     set feeds {}
@@ -53,15 +53,12 @@ foreach net {VDD VSS} {
         set previous $x_min
         foreach x [concat [lsort -integer $points] $x_max] {
             if {$x - $previous > $max_gap && [dict exists $rows_at $y]} {
-                foreach row [dict get $rows_at $y] {
-                    set left [expr {max($previous, [$row xMin])}]
-                    set right [expr {min($x, [$row xMax])}]
-                    if {$left < $right} {
-                        odb::dbBlockage_create $block $left [$row yMin] $right [$row yMax]
-                        incr blocked
+                foreach box [dict get $rows_at $y] {
+                    if {min($x, [$box xMax]) - max($previous, [$box xMin]) > $max_gap} {
+                        dict set doomed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
                     }
                 }
-                puts [format "rail feeds: %s rail at y %.3f fed %.1f um apart, rows beside it kept empty from x %.1f to %.1f" \
+                puts [format "rail feeds: %s rail at y %.3f fed %.1f um apart from x %.1f to %.1f" \
                     $net [expr {double($y) / $dbu}] [expr {double($x - $previous) / $dbu}] \
                     [expr {double($previous) / $dbu}] [expr {double($x) / $dbu}]]
             }
@@ -69,4 +66,27 @@ foreach net {VDD VSS} {
         }
     }
 }
-puts "rail feeds: $blocked placement blockages"
+# The rows go with their tap and end cells; nothing else stands on rows yet.
+set removed_rows 0
+set removed_taps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![dict exists $doomed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        continue
+    }
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {[[$inst getMaster] isBlock] || $y != [$box yMin] || $x < [$box xMin] || $x >= [$box xMax]} {
+            continue
+        }
+        if {![regexp {^(TAP|PHY_EDGE)_} [$inst getName]]} {
+            utl::error FLW 985 "rail feeds: [$inst getName] stands on row [$row getName]"
+        }
+        odb::dbInst_destroy $inst
+        incr removed_taps
+    }
+    puts "rail feeds: row [$row getName] at y [expr {double([$box yMin]) / $dbu}] removed"
+    odb::dbRow_destroy $row
+    incr removed_rows
+}
+puts "rail feeds: $removed_rows rows and $removed_taps tap cells removed"
