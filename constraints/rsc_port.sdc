@@ -51,14 +51,28 @@ set ring_side [at_mean_arrival ring_clk]
 set core_budget [expr {0.4 * $clk_period}]
 set ring_budget [expr {0.4 * $ring_period}]
 
-# receive stream: the top's 380 ps, still without its route and clock offset
+# receive stream: the top's 380 ps (Ports and budgets). The data, keep,
+# user and last inputs get 40 ps more for the top's route from its south
+# edge to the partition pins and the clock offset there (the top's route
+# took about 30 ps in run 018). rx_tvalid keeps 380 ps: it also opens the
+# root clock gate, which is clocked about 300 ps before the registers and
+# had 38.5 ps to spare at 380 ps (run 015). Data may also come up to 40 ps
+# before the partition's mean register clock: run 018 put the partitions'
+# registers up to 27 ps behind the top's at FF, so the hold margin is kept
+# inside the partition, where the receive paths have room.
 if {$sdc_mode eq "shift"} {
     set rx_budget $core_budget
+    set rx_valid_budget $core_budget
 } else {
-    set rx_budget 380.0
+    set rx_budget 420.0
+    set rx_valid_budget 380.0
 }
-set_input_delay {*}$core_side -max $rx_budget [get_ports {rx_tdata* rx_tkeep* rx_tuser* rx_tlast rx_tvalid}]
-set_input_delay {*}$core_side -min 0.0 [get_ports {rx_tdata* rx_tkeep* rx_tuser* rx_tlast rx_tvalid}]
+set rx_early -40.0
+set rx_data [get_ports {rx_tdata* rx_tkeep* rx_tuser* rx_tlast}]
+set_input_delay {*}$core_side -max $rx_budget $rx_data
+set_input_delay {*}$core_side -min $rx_early $rx_data
+set_input_delay {*}$core_side -max $rx_valid_budget [get_ports rx_tvalid]
+set_input_delay {*}$core_side -min $rx_early [get_ports rx_tvalid]
 set_output_delay {*}$core_side -max $rx_budget [get_ports rx_tready]
 set_output_delay {*}$core_side -min 0.0 [get_ports rx_tready]
 

@@ -607,12 +607,32 @@ The slot pool figure assumes the sustained workload's 32 flows per port, so
 about 5,900 cycles (5.6 us) of its completion, or eligible packets start to
 pass for lack of slots.
 
-Partition port budgets are the project's own. The receive ports get the top's
-380 ps plus the top's route from the die edge to the partition pin and the
-clock offset, and ``rx_tready`` comes from the ungated register beside the
-south edge. Every other partition port gets 40% of the period, because every
-partition port is registered inside the partition and the facing top register
-stands right beside it.
+Partition port budgets are the project's own. Every other partition port
+gets 40% of the period, because every partition port is registered inside
+the partition and the facing top register stands right beside it. The
+receive ports need more care, since the top gives the MAC 380 ps and the
+wire from the die edge to the partition pin comes on top of that:
+
+================= ========== ========== =====================================================
+Partition port    Latest     Earliest   Reason
+================= ========== ========== =====================================================
+``rx_tdata``,     420 ps     -40 ps     the top's 380 ps plus about 30 ps of route from the
+``rx_tkeep``,                           south edge and the clock offset at the pin (run 018)
+``rx_tuser``,
+``rx_tlast``
+``rx_tvalid``     380 ps     -40 ps     also opens the root clock gate, which is clocked
+                                        about 300 ps ahead of the registers and had 38.5 ps
+                                        to spare at 380 ps (run 015)
+``rx_tready``     420 ps     0          driven from the ungated register beside the south edge
+================= ========== ========== =====================================================
+
+The earliest time is negative because the top's clock reaches the
+partitions' registers later at FF than at SS, relative to its own registers.
+In run 018, with the pins balanced at SS, the receive inputs missed hold at
+FF by up to 27.1 ps while their setup at SS had about 10 ps to spare, so no
+delay on the top's wire could serve both. With the hold margin inside the
+partition, the hold buffers go where the receive paths have room, and the
+top's receive wires stay bare.
 
 Model checks
 ------------
