@@ -37,3 +37,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,2026-12-23,rsc_top,route,,,,,0,,2 h 28 min on 11 threads; 541949 um
 018,2026-12-23,rsc_top,final,-32.4,-208.2,-19.1,0,0,,GDS; flow SDC
 018,2026-12-23,rsc_top,signoff,-20.5,,-27.1,,0,5557,signoff FAIL on stale rows (slew passes; record figures); open: mutants ir slack clocks; VDD drop passes; port skew 4 registers; drc run apart; flat -32.3 setup -43.4 hold
+019,2026-12-23,rsc_port,cts,3.4,,15.0,,,,receive budgets 420 ps (rx_tvalid 380) and -40 ps early; 4124 hold buffers
+019,2026-12-23,rsc_port,global_route,3.0,,13.7,0,,,
+019,2026-12-23,rsc_port,final,-12.2,,7.1,0,0,,3 h 24 min of detailed route on 11 threads
+019,2026-12-23,rsc_port,eco,8.5,,7.1,0,0,,2 threshold swaps; route clean after pass 2
+019,2026-12-23,rsc_top,cts,-74.3,,-55.4,,,,trial on the partition's global-route views; 10382 hold buffers at a 25 ps margin; register balance 443 + 9 buffers
+019,2026-12-23,rsc_top,global_route,-98.2,-532.2,,,,,trial stopped in hold repair (-31.8 ps on a scan input not moving)

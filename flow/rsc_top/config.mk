@@ -75,8 +75,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSC_FLOW_DIR)/rsc_top/cts_balance.tcl
 export RSC_FLOW_SDC = constraints/rsc_top.flow.sdc
 # Hold at FF lost 25 ps from global route to the routed database (run 018:
-# +5.6 to -19.1 ps at a margin of 10), as the routed clock moved.
-export HOLD_SLACK_MARGIN = 25
+# +5.6 to -19.1 ps), which the routed top's timing ECO repairs. A margin of
+# 25 ps here took 10,382 hold buffers in a trial tree step and still left
+# -55 ps (run 019).
+export HOLD_SLACK_MARGIN = 10
 
 # global route: the partitions' clock pins balanced again on its parasitics
 # before its repair
