@@ -35,6 +35,11 @@ if {$sdc_mode eq "func"} {
     # deselects. The partitions' timing views can't see that inside, so
     # the setup of these paths is left to the shift mode; hold stays.
     set_false_path -setup -from [get_ports scan_in*]
+
+    # The scan outputs show the last flop of each chain, which only the
+    # tester reads, in shift. Their setup is left to the shift mode, since
+    # the east partitions' chains cross the die to the west edge; hold stays.
+    set_false_path -setup -to [get_ports scan_out*]
 } elseif {$sdc_mode eq "shift"} {
     # Shift forces every clock gate open; scan_en stays free, so shift and
     # capture are both timed at the shift period.
@@ -54,6 +59,10 @@ if {$sdc_mode eq "func"} {
     # both modes need on them (-44.6 ps at FF, run 015).
     set_multicycle_path -setup 10 -from [get_ports scan_in*]
     set_multicycle_path -hold 9 -from [get_ports scan_in*]
+
+    # The scan outputs likewise matter only in shift.
+    set_multicycle_path -setup 10 -to [get_ports scan_out*]
+    set_multicycle_path -hold 9 -to [get_ports scan_out*]
 
     # For the same reason the enables reach the ring registers within 10 ns,
     # not within the core period that bounds the crossings below.

@@ -483,10 +483,20 @@ except the few on the ungated branch is behind the root gate, so well over the
 required 85% of flops are gated.
 
 **Tree balancing.** The top's tree reaches each partition's clock pin early by
-the partition's own insertion delay (root gate plus partition tree), which the
-clock tree step reads from the partition's timing model. Partition and top
-registers therefore see the clock at the same time, and the top registers that
-face a partition can be placed right beside it.
+the partition's own insertion delay (root gate plus partition tree, 350.6 ps
+at SS as a mean over its registers). Partition and top registers therefore
+see the clock at the same time, and the top registers that face a partition
+can be placed right beside it. Each partition's ``clk`` pin is fed straight
+from the clock port through a row of large clock buffers (about 60 um apart)
+and then delayed to its target, rather than hung on the top's tree. On the
+tree, the tree builder clocked the partitions as macros with their insertion
+delay and delayed the top's registers by 450 ps to match, which brought the
+top's registers to 918 ps and the partition pins to 567 ps. Every path
+between the levels paid the 5% derate on both, and the receive valid inputs
+missed setup by 19 ps (run 020, first tree). With the feed, the top's
+registers come at about 690 ps and the partition pins at about 330 ps. Where
+the feed to the outer partitions is slower than the target allows, the top's
+own tree is delayed at its root.
 
 The tree builder balances the inputs of the clock gates, not the registers
 below them, so register groups behind different gates can arrive over 100 ps
@@ -572,6 +582,13 @@ the top's ``scan_in`` and ``scan_out`` ports (bits 4:0 partition 0, up to bits
 19:15 partition 3, bits 22:20 the top). Chains within a domain are balanced by
 the stitching step. In ``shift`` both clocks run at 100 MHz and ``test_mode``
 forces every clock gate open through its test enable, so every flop shifts.
+
+The scan ports are timed in ``shift``, with 40% of the 10 ns period on each
+side. In ``func`` their setup is not timed, because ``scan_en`` is held low,
+so the scan inputs reach only deselected SI pins, and the scan outputs are
+read only by a tester, in shift. Their hold is timed in both modes. Timed at
+the core period, the chains of the east partitions, which cross the die to
+the west edge, missed output setup by 33.4 ps (run 018).
 
 Budgets and margins
 -------------------

@@ -1,11 +1,16 @@
-# After the tree: ring_clk takes the channels into the partitions, each
+# After the tree: each partition's clk pin gets a feed of its own from the
+# clock port, ring_clk takes the channels into the partitions, and each
 # partition's clock pins are delayed until its registers' mean arrival meets
-# that of the top's registers at the slow corner, then the shared repair
+# that of the top's registers at the slow corner. Then the shared repair
 # runs.
 #
-# The tree builder balances a partition by its latest register (the views'
-# max_clock_tree_path), some 35 ps after the mean, so the top's registers
-# come out that much late against the partition's.
+# On the tree, the partitions were clocked as macros with their insertion
+# delay, so the builder put 450 ps of delay buffers ahead of the top's
+# registers. The top's registers came at 918 ps and the partitions' pins at
+# 567 ps on global-route parasitics, and 5% of that latency on each side of
+# every path between the levels cost the receive valid inputs their setup
+# (-19.0 ps, run 020). Fed from the port, the pins need only a few delay
+# buffers, and the top's registers come near 690 ps.
 
 source $::env(RSC_FLOW_DIR)/common/clock_arrival.tcl
 source $::env(RSC_ABSTRACT_DIR)/rsc_port_latency.tcl
@@ -23,6 +28,54 @@ foreach inst [$block getInsts] {
         lappend ports [$inst getName]
     }
 }
+
+# Each partition's clk pin gets its own feed from the clock port: a row of
+# the largest clock buffers, about 60 um apart, along the top of the strip
+# and down to the pin. It reaches the pin well ahead of the top's
+# registers, and the delay buffers below then set the pin's arrival.
+set feed_cell [lindex $::env(KIT_CLOCK_BUFFERS) 2]
+set feed_master [[ord::get_db] findMaster $feed_cell]
+set feed_spacing 60.0
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_box [$clock_port getBBox]
+set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
+set port_y [expr {double([$port_box yMin]) / $dbu - 3.0}]
+foreach {iterm old_net} $::port_clock_pins {
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [expr {double($pin_x) / $dbu}]
+    set pin_y [expr {double($pin_y) / $dbu + 2.0}]
+    set across [expr {abs($pin_x - $port_x)}]
+    set down [expr {abs($port_y - $pin_y)}]
+    set count [expr {max(2, int(ceil(($across + $down) / $feed_spacing)) + 1)}]
+
+    set net $port_net
+    for {set index 0} {$index < $count} {incr index} {
+        # along the path from the port to the pin, first across, then down
+        set along [expr {($across + $down) * $index / ($count - 1)}]
+        if {$along <= $across} {
+            set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * $along}]
+            set y $port_y
+        } else {
+            set x $pin_x
+            set y [expr {$port_y - ($along - $across)}]
+        }
+        set buffer [odb::dbInst_create $block $feed_master ${name}_clock_feed_$index]
+        $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_clock_feed_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $iterm connect $net
+    puts [format "port clocks: %s/clk fed from the clock port through %d buffers, %.0f um" \
+        $name $count [expr {$across + $down}]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # ring_clk enters the partitions on their west edges. Its last buffer goes
 # to the strip above the channel, as detours.tcl does for the signals there,
@@ -55,14 +108,48 @@ foreach round {1 2} {
     estimate_parasitics -placement
 }
 
-set top_latency [::clock_arrival::latencies [::clock_arrival::macros]]
-
-foreach clock {clk ring_clk} {
+proc top_mean_latency {clock} {
+    set latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
     set sum 0.0
-    dict for {pin corners} [dict get $top_latency $clock] {
+    dict for {pin corners} $latency {
         set sum [expr {$sum + [dict get $corners slow]}]
     }
-    set top_mean [expr {1e12 * $sum / [dict size [dict get $top_latency $clock]]}]
+    return [expr {1e12 * $sum / [dict size $latency]}]
+}
+
+# Where a partition's feed arrives after its target, the top's own tree
+# is delayed at its root, ahead of every register, gate and SRAM.
+set root_loads {}
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match *_clock_feed_* [[$iterm getInst] getName]]} {
+        lappend root_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set root_delay 0
+for {set round 0} {$round < 20} {incr round} {
+    set target [expr {[top_mean_latency clk] - [dict get $::port_mean_latency clk slow]}]
+    set latest 0.0
+    foreach {iterm old_net} $::port_clock_pins {
+        set latest [expr {max($latest, [::clock_arrival::pin_arrival [[$iterm getInst] getName]/clk clk slow])}]
+    }
+    if {$latest - $target < 10.0} {
+        break
+    }
+    insert_buffer -buffer_cell [lindex $::env(KIT_CLOCK_BUFFERS) 1] -load_pins [get_pins $root_loads] \
+        -buffer_name clock_root_delay_buffer -net_name clock_root_delay_net
+    foreach iterm [[[$block findITerm [lindex $root_loads 0]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root_loads [list [[$iterm getInst] getName]/A]
+        }
+    }
+    estimate_parasitics -placement
+    incr root_delay
+}
+puts [format "port clocks: %d buffers at the root of the top's tree, latest partition pin %.1f ps for %.1f" \
+    $root_delay $latest $target]
+
+foreach clock {clk ring_clk} {
+    set top_mean [top_mean_latency $clock]
     set target [expr {$top_mean - [dict get $::port_mean_latency $clock slow]}]
 
     foreach port $ports {
