@@ -494,7 +494,8 @@ delay and delayed the top's registers by 450 ps to match, which brought the
 top's registers to 918 ps and the partition pins to 567 ps. Every path
 between the levels paid the 5% derate on both, and the receive valid inputs
 missed setup by 19 ps (run 020, first tree). With the feed, the top's
-registers come at about 690 ps and the partition pins at about 330 ps. Where
+registers come at about 690 ps and the partition pins at about 330 ps at
+global route, and at 619 ps (SS mean) at sign-off. Where
 the feed to the outer partitions is slower than the target allows, the top's
 own tree is delayed at its root.
 

@@ -43,3 +43,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019,2026-12-23,rsc_port,eco,8.5,,7.1,0,0,,2 threshold swaps; route clean after pass 2
 019,2026-12-23,rsc_top,cts,-74.3,,-55.4,,,,trial on the partition's global-route views; 10382 hold buffers at a 25 ps margin; register balance 443 + 9 buffers
 019,2026-12-23,rsc_top,global_route,-98.2,-532.2,,,,,trial stopped in hold repair (-31.8 ps on a scan input not moving)
+020,2026-12-24,rsc_top,cts,-44.9,-349.6,9.8,,,,first tree: partitions on the tree; top registers 830.6 ps; 2921 hold buffers
+020,2026-12-24,rsc_top,global_route,-9.3,-14.6,9.9,0,,,first tree; detailed route stopped after 40 min
+020,2026-12-24,rsc_top,cts,-11.4,-22.4,9.9,,,,partition clk pins fed from the clock port; top registers 606.7 ps; 1254 hold buffers
+020,2026-12-24,rsc_top,global_route,-12.9,-54.7,10.0,0,,,fed pins; top registers 687.1 ps; 739 hold buffers
+020,2026-12-24,rsc_top,final,-12.1,-35.1,-3.2,0,0,,1 h 57 min of detailed route on 13 threads
+020,2026-12-24,rsc_top,eco,-11.2,,-1.4,0,0,,3 resized and 11 hold buffers; signoff SS setup -16.3 ps (2 endpoints) and FF hold -1.4 ps (1)

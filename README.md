@@ -15,19 +15,22 @@ The design is **not signed off** as a whole. The partition, `rsc_port`, is:
 `signoff` passes all 27 of its checks on the database of its timing ECO
 (run 019), built with receive budgets that allow for the top's route and
 clock offset (420 ps for the stream's data, 380 ps for `rx_tvalid`, and
-data up to 40 ps early). The top, `rsc_top`, was last built in run 018, on
-the views of the partition before that change (run 016). It routes clean
-and passes equivalence, RTL comparison, gate-level simulation, LVS, grid,
-routing, placement, crossings, slew and the bench, and it misses setup by
-20.5 ps, output setup by 33.4 ps, hold by 27.1 ps at FF, port skew on 4
-registers, clock slew on one pin and static drop on VSS; every miss stands
-in `tb/pending`, so `signoff` leaves it open (SIGNOFF OPEN, not PASS). The
-top's flow has since changed for those misses (run 019) but has not been
-built again on the new partition's views. RTL freeze is declared at commit
-258c574: from there on an RTL change needs a reason from a report, a
-review or a failing test. Since then one comment has changed (the top ring
-node's settle wait, commit 0724010), after a fault-injection review of the
-ring found it stale; no logic has changed.
+data up to 40 ps early). The top, `rsc_top`, was built again on that
+partition's views in run 020, with each partition's clock pin fed straight
+from the clock port instead of hanging on the top's tree. That took the
+top's registers from 918 ps of clock latency (first tree, global route)
+to 619 ps at sign-off, and with it most of the derate on paths between
+the levels. Its
+`signoff` run without `drc` passes equivalence, RTL comparison, gate-level
+simulation, LVS, grid, static drop (1.30% VDD, 1.24% VSS), routing,
+crossings, slew, port skew, clock slew and the bench, and it misses setup by 16.3 ps on two
+receive valid endpoints of `u_port3`, hold at FF by 1.4 ps on one
+endpoint, and the mutant score; every miss stands in `tb/pending`, so
+`signoff` leaves it open (SIGNOFF OPEN, not PASS). RTL freeze is declared
+at commit 258c574: from there on an RTL change needs a reason from a
+report, a review or a failing test. Since then one comment has changed
+(the top ring node's settle wait, commit 0724010), after a fault-injection
+review of the ring found it stale; no logic has changed.
 
 ## Targets and results
 
@@ -39,40 +42,40 @@ timing reads both levels' netlists and SPEF.
 |---|---|---|---|
 | Core clock at SS, rsc_port | 943 ps, WNS >= 0 | +8.5 ps (signoff, after the timing ECO) | run 019 |
 | Hold at FF, rsc_port | WNS >= 0 | +7.1 ps (signoff) | run 019 |
-| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | -20.5 ps (signoff, 17 endpoints); output -33.4 ps; flat -32.3 ps (TNS -372 ps) | run 018 |
-| Hold at FF, rsc_top | WNS >= 0 | -27.1 ps (signoff, 684 endpoints); flat -43.4 ps | run 018 |
+| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | -16.3 ps (signoff, 2 endpoints); output setup passes; flat -13.0 ps (TNS -22.1 ps) | run 020 |
+| Hold at FF, rsc_top | WNS >= 0 | -1.4 ps (signoff, 1 endpoint); flat -42.1 ps | run 020 |
 | Sustained receive, stalls | 0 cycles | 0 | bench `workload`, commit 258c574 |
 | Eligible packets passed through | 0 | 0 | bench `workload`, commit 258c574 |
 | Eligible packets per 1000 cycles | at least 90.9 | 90.909 | bench `workload`, commit 258c574 |
 | Cells per partition | about 23,000 (ceiling 46,000) | 34,101 (`ROUND_SLICES` 1) | run 001 |
 | Cells at the top (own logic) | about 15,000 (ceiling 30,000) | 24,036 | run 001 |
 | Partition utilisation and aspect | 54%, about 1.2:1 | 54%, 149.6 x 124.7 um core | run 002 |
-| Top channels | at most 12 um | 8.0 um | runs 010, 018 |
-| Flops behind clock gates | at least 85% | 99.4% rsc_port, 91.8% rsc_top | runs 019, 018 |
-| SLVT share | at most 25% of cells | 0.5% rsc_port, 0.7% rsc_top | runs 019, 018 |
-| Global-route overflow, rsc_port and rsc_top | 0 | 0 and 0 | runs 013, 018 |
-| Routing violations | 0 | rsc_port 0; rsc_top 0 | runs 019, 018 |
-| Static IR drop | 1% partition, 2% top | partition 0.48%; top 1.29% VDD, 2.61% VSS | runs 019, 018 |
-| Idle standard-cell power | at most 15% of sustained | 0.3% rsc_port (run 017), 1.8% rsc_top (5.64 of 305.4 mW) | runs 017, 018 |
-| RC correlation | 5% on every signal layer | C within 8.3%, R up to +55.5% on M2 (fails) | run 013 |
-| Post-CTS slack correlation | 40 ps on 90% | 77.8% (fails) | run 013 |
+| Top channels | at most 12 um | 8.0 um | runs 010, 020 |
+| Flops behind clock gates | at least 85% | 99.4% rsc_port, 91.8% rsc_top | runs 019, 020 |
+| SLVT share | at most 25% of cells | 0.5% rsc_port, 0.7% rsc_top | runs 019, 020 |
+| Global-route overflow, rsc_port and rsc_top | 0 | 0 and 0 | runs 019, 020 |
+| Routing violations | 0 | rsc_port 0; rsc_top 0 | runs 019, 020 |
+| Static IR drop | 1% partition, 2% top | partition 0.48%; top 1.30% VDD, 1.24% VSS | runs 019, 020 |
+| Idle standard-cell power | at most 15% of sustained | 0.3% rsc_port (run 017), 1.6% rsc_top (4.87 of 305.7 mW) | runs 017, 020 |
+| RC correlation | 5% on every signal layer | C within 8.7%, R up to +55.5% on M2 (fails) | run 019 |
+| Post-CTS slack correlation | 40 ps on 90% | 84.0% (fails) | run 019 |
 
 On the RTL of commit 258c574 the bench's twelve runs pass at both levels.
-In run 018 `signoff` measures 99.1% line and 98.9% branch coverage at the
+In run 020 `signoff` measures 99.1% line and 98.9% branch coverage at the
 top, and mutants there catch 22 of 30 over all modules (85% needed, open:
 no survivor changes the ports, see `tb/pending`) and 18 of 20 in control
 logic; the partition's own run catches 90% (run 019). Tracing every port
 in every cycle under each of the top's survivors showed that none changes
-a specified, port-visible behaviour. Of the project's own
-checks, `make scan-sim-rsc_top` (all 23 chains of the routed top, with the
-partitions as scan models), `make targets-rsc_top` and the idle power of
-both levels pass on run 018's layout, and `make flat-timing` fails (-32.3 ps
-setup, -43.4 ps hold at FF, run 018). `make xcheck` (no control output
-unknown after reset, Icarus), `make scan-sim-rsc_port` and `make model`
-were run again with run 018 and pass; `make scan-sim-rsc_port` and `make
-targets-rsc_port` pass again on run 019's partition. The top's timing ECO stage (`make
-eco-rsc_top`, the partition's ECO script on the routed top) is written but
-has not been run.
+a specified, port-visible behaviour. Of the project's own checks, `make
+scan-sim-rsc_top` (all 23 chains of the routed top, with the partitions as
+scan models), `make targets-rsc_top` and the idle power of the top pass on
+run 020's layout, and `make flat-timing` fails (-13.0 ps setup, -42.1 ps
+hold at FF, run 020). `make xcheck` (no control output unknown after
+reset, Icarus), `make scan-sim-rsc_port` and `make model` were last run
+with run 018 and passed; `make scan-sim-rsc_port` and `make
+targets-rsc_port` pass on run 019's partition. The top's `drc` check of
+run 020 was started but did not finish (39 of 266 windows when the record
+was written); run 017's layout passed it.
 
 ## Test command
 
@@ -81,7 +84,7 @@ has not been run.
 It runs the reference model's tests, `signoff run --only lock,design,bench`
 on both levels, the partition's flow through global placement with its
 constraint, supply, macro and floorplan checks (`make ci-flow`), and
-`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit 1fcfb59 it took 50 minutes, at low priority beside the partition's detailed route.
+`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit 097906d it took 70 minutes, at low priority beside the top's detailed route.
 `make model` runs the two Murphi models and `make model-faults` the faults
 planted in them, each of which must be found (outside CI; they need rumur).
 
@@ -113,34 +116,26 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- Clock gates are split by cluster and register groups balanced (run
-  018). That raised the top's clock latency by about 90 ps, and with the
-  partition pins balanced at SS only, the partitions' registers came late
-  at FF: the receive inputs missed hold by up to 27.1 ps while their setup
-  at SS had about 10 ps to spare (run 018). The partition now keeps 40 ps
-  of hold margin on its receive inputs and 40 ps more setup room on the
-  stream's data (run 019); the top has not been measured with it.
+- The partitions' `clk` pins are balanced against the top's registers on
+  global-route parasitics. Routed, `u_port3`'s pin came about 18 ps ahead
+  of its target, which costs its receive valid input 16.3 ps of setup and
+  one partition output 1.4 ps of hold at FF (run 020). Balancing the pins
+  once more on extracted parasitics, in the ECO step ahead of its repair,
+  is the next change; it needs another ECO route and sign-off run.
 - `rx_tvalid` also opens the partition's root clock gate, so its budget
-  stays at 380 ps, and at the top it has only a few ps to spare once the
-  pins are balanced.
-- Four port registers that the tree left far from their leaf buffer were
-  driven late by clock repeaters (port skew up to 118.6 ps, run 018); the
-  flow now moves such registers to the nearest leaf net of their tree (run
-  019 trial, not yet measured at sign-off).
-- The top's VSS drop was worst in the first row of cells above the
-  partitions (18.3 mV, run 018), whose rail the grid feeds only in the
-  channels; the flow now removes that row (run 019 trial, not yet measured).
-- Register balancing delayed gates below a balanced leaf twice; fixed in
-  run 019's trial. On views from the partition's global route, that trial
-  still missed hold by 55 ps after the tree with 10,382 hold buffers, and
-  was stopped in global route; it has to be repeated on the routed
-  partition's views.
-- Detailed routing takes 3 h 24 min for the partition and about 2 h 28 min
-  for the top on eleven threads (runs 019, 018), which sets the pace of
-  every rebuild.
-- The east partitions' scan outputs cross the die to the west-edge scan
-  pins, which costs three endpoints up to 33.4 ps in functional mode
-  (run 018).
+  stays at 380 ps and it has the least room of the receive inputs at the
+  top.
+- The partitions' `ring_clk` pins still hang on the top's tree and come
+  116 to 253 ps after their target (run 020). Timing at 100 MHz absorbs
+  that, but flat timing measures the top's ring outputs against the mean
+  over all `ring_clk` registers and fails their hold by up to 42.1 ps. The
+  same feed from the clock port as for `clk` would bring them in.
+- Detailed routing takes 3 h 24 min for the partition on eleven threads
+  and 1 h 57 min for the top on thirteen (runs 019, 020), which sets the
+  pace of every rebuild.
+- `make signoff` (both levels from a clean checkout to GDS, then `signoff`
+  and the own checks) has not been run as one command; each of its steps
+  has been run on its own (runs 019, 020).
 - The top's own `clk` scan chains hold about 3,700 flops against about
   2,530 in a partition chain, so they set the shift length.
 - `signoff` problems met: `read_spef -path` loses boundary nets (flat timing
