@@ -26,7 +26,7 @@ the capturing side, the 5% derates cost the path about 65 ps, where the
 partition's own run had paid about 25. On global-route parasitics the top's
 registers sat at 918 ps and the pins at 567 ps, and a single-corner check
 in functional mode gave -19.0 ps on ``u_port1/rx_tvalid`` and -20.2 ps on a
-merge gate's enable from a partition's ``pay_tvalid``. Detailed routing of
+merge output gate's enable. Detailed routing of
 this tree was stopped after 40 minutes.
 
 Partitions fed from the clock port
@@ -109,7 +109,7 @@ Hold at FF                      -27.1 ps, 684 endpoints    -1.4 ps, 1 endpoint
 Port-register skew at SS        118.6 ps on 4 registers    passes
 Clock slew at TT (limit 60 ps)  68.1 ps on 1 pin           passes (39.6 ps)
 Static IR drop VDD, VSS         1.29%, 2.61%               1.30%, 1.24%
-Top registers' clock latency    about 900 ps               618.8 ps (SS mean)
+Top registers' mean latency     903 ps at global route     687 ps there, 619 ps signed
 Wire                            541,949 um                 541,016 um
 Mutants (all, control)          22 of 30, 18 of 20         22 of 30, 18 of 20
 =============================== ========================== ==========================
