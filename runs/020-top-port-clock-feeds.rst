@@ -96,7 +96,11 @@ its own (``build/signoff/rsc_top_020_drc``):
 pending rows (static drop, port skew, clock slew), and ``slack`` also under
 the output-setup row; those rows were removed and the setup and hold rows
 given the new figures. What is left in ``slack`` is two setup endpoints
-and one hold endpoint, below. Equivalence, RTL comparison, gate-level
+and one hold endpoint, below. A run of ``slack``, ``clocks`` and ``ir``
+alone with the corrected rows (``build/signoff/rsc_top_020_pending``) gave
+``slack`` open on those three items and ``ir`` and ``clocks`` passing::
+
+    SIGNOFF PARTIAL rsc_top (not signed off): 2 passed; open: slack; not run: lock, design, ... Equivalence, RTL comparison, gate-level
 simulation, LVS, crossings, routing, grid, placement, the bench (99.1% of
 lines, 98.9% of branches) and ``levels`` pass.
 
