@@ -497,7 +497,12 @@ missed setup by 19 ps (run 020, first tree). With the feed, the top's
 registers come at about 690 ps and the partition pins at about 330 ps at
 global route, and at 619 ps (SS mean) at sign-off. Where
 the feed to the outer partitions is slower than the target allows, the top's
-own tree is delayed at its root.
+own tree is delayed at its root. The pins are balanced on placement estimates,
+and routed wire moves them by up to 29 ps (run 020: ``u_port0`` and
+``u_port3``, whose feeds are the longest, came 24.5 and 28.6 ps early at SS),
+so the top's ECO balances them once more on extracted parasitics before its
+timing repair. A pin early by more than half a delay buffer gets buffers
+there. A late pin would need a faster feed, which only a new tree can give.
 
 The tree builder balances the inputs of the clock gates, not the registers
 below them, so register groups behind different gates can arrive over 100 ps

@@ -118,26 +118,36 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/route.done
 	$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
-# Timing ECO on the routed top, as on the partition (mk/flow_eco.mk): it
-# starts from the routed result kept as 6_final_pre_eco.*, and its result
-# becomes 6_final.*.
+# ECO on the routed top, in two stages. The clock ECO (eco_clock.tcl) sets
+# the partitions' clock pins against the top's registers on extracted
+# parasitics; it starts from the routed result kept as 6_final_pre_eco.*.
+# The timing ECO, as on the partition (mk/flow_eco.mk), then repairs on the
+# clock ECO's database and parasitics, and its result becomes 6_final.*.
 TOP_ECO_BASE := $(call results,rsc_top)
+$(eval $(call top_inputs,$(TOP_STAMPS)/eco_clock.inputs,flow/rsc_top/eco_clock.tcl flow/common/open_design.tcl \
+	flow/common/clock_arrival.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/final.inputs,'ECO_CORES=$(ECO_CORES)'))
 $(eval $(call top_inputs,$(TOP_STAMPS)/eco.inputs,flow/common/eco_timing.tcl flow/common/open_design.tcl \
-	flow/common/report_corners.tcl,$(TOP_STAMPS)/final.inputs,'ECO_CORES=$(ECO_CORES)'))
+	flow/common/report_corners.tcl,$(TOP_STAMPS)/eco_clock.inputs,'ECO_CORES=$(ECO_CORES)'))
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/final.done
+$(TOP_STAMPS)/eco_clock.done: $(TOP_STAMPS)/eco_clock.inputs $(TOP_STAMPS)/final.done
 	for ext in odb sdc spef v gds; do \
 		[ $(TOP_ECO_BASE)/6_final_pre_eco.$$ext -nt $(TOP_STAMPS)/final.done ] || \
 			cp $(TOP_ECO_BASE)/6_final.$$ext $(TOP_ECO_BASE)/6_final_pre_eco.$$ext || exit 1; \
 	done
-	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/rsc_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
 		RSC_DATABASE=$(TOP_ECO_BASE)/6_final_pre_eco.odb RSC_ECO_SDC=$(TOP_ECO_BASE)/6_final_pre_eco.sdc \
-		RSC_ECO_SPEF=$(TOP_ECO_BASE)/6_final_pre_eco.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=0
+		RSC_ECO_SPEF=$(TOP_ECO_BASE)/6_final_pre_eco.spef
+	touch $@
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/eco_clock.done
+	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		RSC_DATABASE=$(TOP_ECO_BASE)/5_4_eco_clock.odb RSC_ECO_SDC=$(TOP_ECO_BASE)/6_final_pre_eco.sdc \
+		RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=0
 	$(top_orfs) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 .PHONY: synth-rsc_top floorplan-rsc_top global-place-rsc_top place-rsc_top cts-rsc_top global-route-rsc_top
-.PHONY: route-rsc_top final-rsc_top eco-rsc_top timing-rsc_top constraints-rsc_top
+.PHONY: route-rsc_top final-rsc_top eco-clock-rsc_top eco-rsc_top timing-rsc_top constraints-rsc_top
 synth-rsc_top: $(TOP_STAMPS)/synth.done
 floorplan-rsc_top: $(TOP_STAMPS)/floorplan.done
 global-place-rsc_top: $(TOP_STAMPS)/global_place.done
@@ -146,6 +156,7 @@ cts-rsc_top: $(TOP_STAMPS)/cts.done
 global-route-rsc_top: $(TOP_STAMPS)/global_route.done
 route-rsc_top: $(TOP_STAMPS)/route.done
 final-rsc_top: $(TOP_STAMPS)/final.done
+eco-clock-rsc_top: $(TOP_STAMPS)/eco_clock.done
 eco-rsc_top: $(TOP_STAMPS)/eco.done
 
 # placed timing at SS in functional mode
