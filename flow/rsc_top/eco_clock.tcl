@@ -158,6 +158,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written ahead of extraction, as in the final report:
+# written after it, the timing ECO's router found its wires broken on
+# 1,679 nets.
+write_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_clock.spef
@@ -168,5 +173,3 @@ foreach corner {slow fast} {
 puts "eco clock: after"
 report_pins $ports after
 source $::env(RSC_FLOW_DIR)/common/report_corners.tcl
-
-write_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
