@@ -488,7 +488,9 @@ at SS as a mean over its registers). Partition and top registers therefore
 see the clock at the same time, and the top registers that face a partition
 can be placed right beside it. Each partition's ``clk`` pin is fed straight
 from the clock port through a row of large clock buffers (about 60 um apart)
-and then delayed to its target, rather than hung on the top's tree. On the
+and then delayed to its target, rather than hung on the top's tree. The
+``ring_clk`` pins are fed the same way from the ``ring_clk`` port, down the
+middle of the channel beside each partition's west edge. On the
 tree, the tree builder clocked the partitions as macros with their insertion
 delay and delayed the top's registers by 450 ps to match, which brought the
 top's registers to 918 ps and the partition pins to 567 ps. Every path

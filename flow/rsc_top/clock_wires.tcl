@@ -145,7 +145,7 @@ proc repeat_clock_wires {max_length spacing} {
         set sum_y 0.0
         foreach iterm $loads {
             # the tree's own levels are spaced by the tree builder
-            if {[regexp {^(clkbuf|delaybuf|clkload)_|_clock_feed_} [[$iterm getInst] getName]]} {
+            if {[regexp {^(clkbuf|delaybuf|clkload)_|_feed_} [[$iterm getInst] getName]]} {
                 continue
             }
             set box [$iterm getBBox]

@@ -8,8 +8,8 @@
 # the farthest, came 24.5 and 28.6 ps early at the slow corner (run 020),
 # and their receive valid inputs missed setup by 7.4 and 11.2 ps. Here a
 # pin that is early by more than half a delay buffer gets buffers until the
-# next one would bring it no nearer. A late pin is only reported: ring_clk's
-# come 120 to 253 ps late, which only a new tree can mend.
+# next one would bring it no nearer. A late pin is only reported, since
+# only a faster feed, built with the tree, can mend it.
 
 source $::env(RSC_FLOW_DIR)/common/open_design.tcl
 source $::env(RSC_FLOW_DIR)/common/clock_arrival.tcl
