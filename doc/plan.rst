@@ -659,6 +659,21 @@ delay on the top's wire could serve both. With the hold margin inside the
 partition, the hold buffers go where the receive paths have room, and the
 top's receive wires stay bare.
 
+Before routing, wires are estimated with a resistance and capacitance per
+micron for each layer. The kit's own figures (its ``setRC.tcl``) were up to
+55.5% over OpenRCX in resistance on M2 and 8.7% under it in capacitance on
+M3 (run 019). The kit set-up therefore measures them at build time: it
+routes a 40 x 40 um test block on the kit's tracks and rails, with straight
+segments of 1 to 6 um on a share of each layer's tracks, extracts it with
+the kit's RCX rules and divides by the wire length. A wire's capacitance
+depends mostly on how often it has a neighbour at minimum pitch, so the
+share matters. We use 0.45 on M2 and M3, falling to 0.2 on the top routing
+layer, because short nets stay low. The share was chosen against run 019's
+routed partition, where it puts every signal layer within 3.6% of RCX in
+capacitance and 1.1% in resistance, and a block of a different density may
+need it revisited. Vias keep the kit's resistance, since the RCX rules hold
+none and extraction reads it back from the database.
+
 Model checks
 ------------
 

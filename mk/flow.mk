@@ -11,7 +11,7 @@ KIT := $(BUILD)/kit
 # kit
 .PHONY: kit
 kit: $(KIT)/kit.mk
-$(KIT)/kit.mk: flow/kit/make_kit.tcl
+$(KIT)/kit.mk: flow/kit/make_kit.tcl flow/kit/wire_rc.tcl
 	tclsh flow/kit/make_kit.tcl $(FLOW_HOME)/platforms/asap7 $(KIT)
 -include $(KIT)/kit.mk
 

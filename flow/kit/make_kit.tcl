@@ -94,37 +94,57 @@ foreach cell [lsearch -all -inline -glob $cells DFFHQNx*] {
     }
 }
 
-# per-layer RC from the kit's own correlation
-set layer_rc {}
+# Wire R and C per layer come from OpenRCX on a routed test block, one for
+# each top layer. The kit's rules hold no via resistance, so RCX reads it
+# from the database, where set_layer_rc puts it, and the via figures of the
+# kit's setRC.tcl stay.
 set via_rc {}
 foreach line [split [read_text $platform_dir/setRC.tcl] \n] {
-    if {[regexp {set_layer_rc\s+-layer\s+(M\d)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer resistance capacitance]} {
-        dict set layer_rc $layer [list $resistance $capacitance]
-    } elseif {[regexp {set_layer_rc\s+-via\s+(V\d)\s+-resistance\s+(\S+)} $line -> via resistance]} {
+    if {[regexp {set_layer_rc\s+-via\s+(V\d)\s+-resistance\s+(\S+)} $line -> via resistance]} {
         dict set via_rc $via $resistance
     }
 }
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    if {![dict exists $layer_rc $layer]} {
-        fail "setRC.tcl gives no RC for $layer"
-    }
-}
+
+set work_dir [file dirname $out_dir]/kit_rc
+file mkdir $work_dir
+set env(RSC_PLATFORM_DIR) $platform_dir
+set env(RSC_RULES) $platform_dir/rcx_patterns.rules
+set env(RSC_WORK_DIR) $work_dir
 
 # Signal wires are estimated on the horizontal and vertical layers that carry
 # most of the routing, and clock wires on M5, whose resistance is under half
 # of the platform's clock default.
 foreach {top_layer signal_layers} {M6 {M2 M3 M4 M5} M7 {M2 M3 M4 M5 M6}} {
+    set env(RSC_TOP_LAYER) $top_layer
+    set env(RSC_RC_TABLE) $work_dir/wire_rc_$top_layer.txt
+    file delete $env(RSC_RC_TABLE)
+    if {[catch {exec nice openroad -exit -no_init -no_splash -threads 1 [file dirname [info script]]/wire_rc.tcl \
+            > $work_dir/wire_rc_$top_layer.log 2>@1}]} {
+        puts stderr [exec tail -n 20 $work_dir/wire_rc_$top_layer.log]
+        fail "wire RC extraction for $top_layer failed, see $work_dir/wire_rc_$top_layer.log"
+    }
+    set layer_rc {}
+    foreach line [split [read_text $env(RSC_RC_TABLE)] \n] {
+        if {[llength $line] == 3} {
+            dict set layer_rc [lindex $line 0] [lrange $line 1 2]
+        }
+    }
+
     set channel [open $out_dir/rc_$top_layer.tcl w]
-    puts $channel "# wire RC for routing up to $top_layer, from the kit's setRC.tcl"
+    puts $channel "# wire RC for routing up to $top_layer, from OpenRCX on a routed test block"
     set number [string range $top_layer 1 end]
     for {set i 1} {$i <= $number} {incr i} {
+        if {![dict exists $layer_rc M$i]} {
+            fail "no extracted RC for M$i up to $top_layer"
+        }
         lassign [dict get $layer_rc M$i] resistance capacitance
         puts $channel "set_layer_rc -layer M$i -resistance $resistance -capacitance $capacitance"
     }
     for {set i 1} {$i < $number} {incr i} {
-        if {[dict exists $via_rc V$i]} {
-            puts $channel "set_layer_rc -via V$i -resistance [dict get $via_rc V$i]"
+        if {![dict exists $via_rc V$i]} {
+            fail "setRC.tcl gives no resistance for V$i"
         }
+        puts $channel "set_layer_rc -via V$i -resistance [dict get $via_rc V$i]"
     }
     puts $channel "set_wire_rc -signal -layers {$signal_layers}"
     puts $channel "set_wire_rc -clock -layer M5"
