@@ -49,3 +49,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,2026-12-24,rsc_top,global_route,-12.9,-54.7,10.0,0,,,fed pins; top registers 687.1 ps; 739 hold buffers
 020,2026-12-24,rsc_top,final,-12.1,-35.1,-3.2,0,0,,1 h 57 min of detailed route on 13 threads
 020,2026-12-24,rsc_top,eco,-11.2,,-1.4,0,0,,3 resized and 11 hold buffers; signoff SS setup -16.3 ps (2 endpoints) and FF hold -1.4 ps (1)
+021,2026-12-24,rsc_top,eco,9.8,0.0,0.7,0,0,,clock ECO: 1 delay buffer at u_port0/clk and u_port3/clk; timing ECO 1 VT swap; signoff SS setup +6.4 ps and FF hold +1.7 ps
+022,2026-12-24,rsc_top,global_route,-10.9,,9.9,0,,,ring_clk pins fed from their port; pins within 18 ps of target; 731 hold buffers; not routed

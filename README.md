@@ -15,18 +15,15 @@ The design is **not signed off** as a whole. The partition, `rsc_port`, is:
 `signoff` passes all 27 of its checks on the database of its timing ECO
 (run 019), built with receive budgets that allow for the top's route and
 clock offset (420 ps for the stream's data, 380 ps for `rx_tvalid`, and
-data up to 40 ps early). The top, `rsc_top`, was built again on that
+data up to 40 ps early). The top, `rsc_top`, was built on that
 partition's views in run 020, with each partition's clock pin fed straight
-from the clock port instead of hanging on the top's tree. That took the
-top's registers from 918 ps of clock latency (first tree, global route)
-to 619 ps at sign-off, and with it most of the derate on paths between
-the levels. Its
-`signoff` run without `drc` passes equivalence, RTL comparison, gate-level
-simulation, LVS, grid, static drop (1.30% VDD, 1.24% VSS), routing,
-crossings, slew, port skew, clock slew and the bench, and it misses setup by 16.3 ps on two
-receive valid endpoints of `u_port3`, hold at FF by 1.4 ps on one
-endpoint, and the mutant score; every miss stands in `tb/pending`, so
-`signoff` leaves it open (SIGNOFF OPEN, not PASS). RTL freeze is declared
+from the clock port instead of hanging on the top's tree, and its ECO
+balanced the pins once more on extracted parasitics in run 021. On run
+021's database `signoff` passes 27 checks, drc included; setup at SS has
++6.4 ps and hold at FF +1.7 ps. The run reported FAIL only because the two
+pending slack rows had nothing left to hold open (they have been removed
+since, and the run was not repeated), and the mutant score stays open
+(see `tb/pending`), so the top is not signed off. RTL freeze is declared
 at commit 258c574: from there on an RTL change needs a reason from a
 report, a review or a failing test. Since then one comment has changed
 (the top ring node's settle wait, commit 0724010), after a fault-injection
@@ -42,8 +39,8 @@ timing reads both levels' netlists and SPEF.
 |---|---|---|---|
 | Core clock at SS, rsc_port | 943 ps, WNS >= 0 | +8.5 ps (signoff, after the timing ECO) | run 019 |
 | Hold at FF, rsc_port | WNS >= 0 | +7.1 ps (signoff) | run 019 |
-| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | -16.3 ps (signoff, 2 endpoints); output setup passes; flat -13.0 ps (TNS -22.1 ps) | run 020 |
-| Hold at FF, rsc_top | WNS >= 0 | -1.4 ps (signoff, 1 endpoint); flat -42.1 ps | run 020 |
+| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | +6.4 ps (signoff); flat -1.4 ps on 1 endpoint | run 021 |
+| Hold at FF, rsc_top | WNS >= 0 | +1.7 ps (signoff); flat -42.1 ps (TNS -85.3 ps) | run 021 |
 | Sustained receive, stalls | 0 cycles | 0 | bench `workload`, commit 258c574 |
 | Eligible packets passed through | 0 | 0 | bench `workload`, commit 258c574 |
 | Eligible packets per 1000 cycles | at least 90.9 | 90.909 | bench `workload`, commit 258c574 |
@@ -57,7 +54,7 @@ timing reads both levels' netlists and SPEF.
 | Routing violations | 0 | rsc_port 0; rsc_top 0 | runs 019, 020 |
 | Static IR drop | 1% partition, 2% top | partition 0.48%; top 1.30% VDD, 1.24% VSS | runs 019, 020 |
 | Idle standard-cell power | at most 15% of sustained | 0.3% rsc_port (run 017), 1.6% rsc_top (4.87 of 305.7 mW) | runs 017, 020 |
-| RC correlation | 5% on every signal layer | C within 8.7%, R up to +55.5% on M2 (fails) | run 019 |
+| RC correlation | 5% on every signal layer | C within 8.7%, R up to +55.5% on M2 (fails, run 019); the kit set-up now measures RC with OpenRCX and fits run 019 within 3.6% (not yet rebuilt) | run 019, commit fd2e9d5 |
 | Post-CTS slack correlation | 40 ps on 90% | 84.0% (fails) | run 019 |
 
 On the RTL of commit 258c574 the bench's twelve runs pass at both levels.
@@ -69,13 +66,12 @@ in every cycle under each of the top's survivors showed that none changes
 a specified, port-visible behaviour. Of the project's own checks, `make
 scan-sim-rsc_top` (all 23 chains of the routed top, with the partitions as
 scan models), `make targets-rsc_top` and the idle power of the top pass on
-run 020's layout, and `make flat-timing` fails (-13.0 ps setup, -42.1 ps
-hold at FF, run 020). `make xcheck` (no control output unknown after
+run 021's layout, and `make flat-timing` fails (-1.4 ps setup, -42.1 ps
+hold at FF, run 021). `make xcheck` (no control output unknown after
 reset, Icarus), `make scan-sim-rsc_port` and `make model` were last run
 with run 018 and passed; `make scan-sim-rsc_port` and `make
-targets-rsc_port` pass on run 019's partition. The top's `drc` check of
-run 020 was started but did not finish (39 of 266 windows when the record
-was written); run 017's layout passed it.
+targets-rsc_port` pass on run 019's partition. The top's `drc`
+check passes on run 020's and run 021's layouts.
 
 ## Test command
 
@@ -116,20 +112,21 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- The partitions' `clk` pins are balanced against the top's registers on
-  global-route parasitics. Routed, `u_port3`'s pin came about 18 ps ahead
-  of its target, which costs its receive valid input 16.3 ps of setup and
-  one partition output 1.4 ps of hold at FF (run 020). Balancing the pins
-  once more on extracted parasitics, in the ECO step ahead of its repair,
-  is the next change; it needs another ECO route and sign-off run.
+- The committed flow is ahead of the routed results: the partitions'
+  `ring_clk` pins are fed from their port (run 022, judged at global route
+  only) and the kit set-up measures wire RC with OpenRCX (commit fd2e9d5).
+  The next `make` rebuilds both levels from synthesis, which takes about
+  eleven hours; the figures above come from the runs they name.
 - `rx_tvalid` also opens the partition's root clock gate, so its budget
   stays at 380 ps and it has the least room of the receive inputs at the
   top.
-- The partitions' `ring_clk` pins still hang on the top's tree and come
-  116 to 253 ps after their target (run 020). Timing at 100 MHz absorbs
-  that, but flat timing measures the top's ring outputs against the mean
-  over all `ring_clk` registers and fails their hold by up to 42.1 ps. The
-  same feed from the clock port as for `clk` would bring them in.
+- In the routed top (run 021) the partitions' `ring_clk` pins still hang
+  on the tree and come 120 to 253 ps after their target. Flat timing
+  measures the top's ring outputs against the mean over all `ring_clk`
+  registers and fails their hold by up to 42.1 ps; run 022's feeds bring
+  the pins within 18 ps at global route.
+- Flat setup at SS misses by 1.4 ps at `u_port3`'s root gate enable
+  (run 021), the receive valid path.
 - Detailed routing takes 3 h 24 min for the partition on eleven threads
   and 1 h 57 min for the top on thirteen (runs 019, 020), which sets the
   pace of every rebuild.
