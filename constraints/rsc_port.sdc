@@ -54,9 +54,11 @@ set ring_budget [expr {0.4 * $ring_period}]
 # receive stream: the top's 380 ps (Ports and budgets). The data, keep,
 # user and last inputs get 40 ps more for the top's route from its south
 # edge to the partition pins and the clock offset there (the top's route
-# took about 30 ps in run 018). rx_tvalid keeps 380 ps: it also opens the
-# root clock gate, which is clocked about 300 ps before the registers and
-# had 38.5 ps to spare at 380 ps (run 015). Data may also come up to 40 ps
+# took about 30 ps in run 018). rx_tvalid gets 30 ps more, for the route
+# only: it also opens the root clock gate, which is clocked about 300 ps
+# before the registers. At 380 ps that check had 38.5 ps to spare in the
+# partition (run 015) but missed by 1.4 ps in flat timing once the top's
+# 21 ps input buffer and route were added (run 021). Data may also come up to 40 ps
 # before the partition's mean register clock: run 018 put the partitions'
 # registers up to 27 ps behind the top's at FF, so the hold margin is kept
 # inside the partition, where the receive paths have room.
@@ -65,7 +67,7 @@ if {$sdc_mode eq "shift"} {
     set rx_valid_budget $core_budget
 } else {
     set rx_budget 420.0
-    set rx_valid_budget 380.0
+    set rx_valid_budget 410.0
 }
 set rx_early -40.0
 set rx_data [get_ports {rx_tdata* rx_tkeep* rx_tuser* rx_tlast}]

@@ -645,9 +645,10 @@ Partition port    Latest     Earliest   Reason
 ``rx_tkeep``,                           south edge and the clock offset at the pin (run 018)
 ``rx_tuser``,
 ``rx_tlast``
-``rx_tvalid``     380 ps     -40 ps     also opens the root clock gate, which is clocked
-                                        about 300 ps ahead of the registers and had 38.5 ps
-                                        to spare at 380 ps (run 015)
+``rx_tvalid``     410 ps     -40 ps     the top's 380 ps plus the route; it also opens the
+                                        root clock gate, which is clocked about 300 ps
+                                        ahead of the registers, and at 380 ps that check
+                                        missed by 1.4 ps in flat timing (run 021)
 ``rx_tready``     420 ps     0          driven from the ungated register beside the south edge
 ================= ========== ========== =====================================================
 

@@ -117,9 +117,10 @@ Besides those:
   only) and the kit set-up measures wire RC with OpenRCX (commit fd2e9d5).
   The next `make` rebuilds both levels from synthesis, which takes about
   eleven hours; the figures above come from the runs they name.
-- `rx_tvalid` also opens the partition's root clock gate, so its budget
-  stays at 380 ps and it has the least room of the receive inputs at the
-  top.
+- `rx_tvalid` also opens the partition's root clock gate, so it has the
+  least room of the receive inputs at the top. Its partition budget was
+  380 ps up to run 021, which left no room for the top's route; the
+  committed constraints give it 410 ps (not yet built).
 - In the routed top (run 021) the partitions' `ring_clk` pins still hang
   on the tree and come 120 to 253 ps after their target. Flat timing
   measures the top's ring outputs against the mean over all `ring_clk`
