@@ -675,6 +675,17 @@ capacitance and 1.1% in resistance, and a block of a different density may
 need it revisited. Vias keep the kit's resistance, since the RCX rules hold
 none and extraction reads it back from the database.
 
+The per-micron figures do not cover the shape of a net. On a net with 46 to
+90 sinks the routed wire to the farthest sink took 33 to 77 ps where the
+placement estimate gave 10 to 17 ps (run 019). Those nets feed the egress
+descriptor queue's read select and the parser's entry writes, and their
+post-CTS slack stood up to 150 ps above the routed one. The partition's flow
+therefore limits fanout to 24, so placement buffers such nets into local
+trees. On a global route of the same netlist, the placement estimate then
+comes within 40 ps of the global-route estimate on 88.2% of the worst 600
+endpoints (77.5% without the limit), and the tree step needs 2,941 hold
+buffers instead of 6,149 (run 023).
+
 Model checks
 ------------
 
