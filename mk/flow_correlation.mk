@@ -27,9 +27,9 @@ $(eval $(call correlation,rsc_port,rc_M6.tcl))
 
 # The wire estimate alone: placement against global-route parasitics on the
 # global-routed database (a figure, not a check)
-.PHONY: estimate-compare-rsc_port
-estimate-compare-rsc_port: $(FLOW_BUILD)/rsc_port/stamps/global_route.done
-	@mkdir -p $(CORRELATION)/rsc_port
-	$(call orfs,rsc_port) NUM_CORES=2 run RUN_SCRIPT=flow/correlation/estimate_compare.tcl RUN_LOG_NAME_STEM=estimate_compare \
-		CORNERS=slow RSC_DATABASE=$(call results,rsc_port)/5_1_grt.odb RSC_SDC=constraints/rsc_port.func.sdc \
-		RSC_SLACKS=$(CORRELATION)/rsc_port/estimate_compare.txt
+.PHONY: estimate-compare-rsc_port estimate-compare-rsc_top
+estimate-compare-rsc_port estimate-compare-rsc_top: estimate-compare-%: $(FLOW_BUILD)/%/stamps/global_route.done
+	@mkdir -p $(CORRELATION)/$*
+	$(call orfs,$*) NUM_CORES=2 run RUN_SCRIPT=flow/correlation/estimate_compare.tcl RUN_LOG_NAME_STEM=estimate_compare \
+		CORNERS=slow RSC_DATABASE=$(call results,$*)/5_1_grt.odb RSC_SDC=constraints/$*.func.sdc \
+		RSC_SLACKS=$(CORRELATION)/$*/estimate_compare.txt
