@@ -51,3 +51,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,2026-12-24,rsc_top,eco,-11.2,,-1.4,0,0,,3 resized and 11 hold buffers; signoff SS setup -16.3 ps (2 endpoints) and FF hold -1.4 ps (1)
 021,2026-12-24,rsc_top,eco,9.8,0.0,0.7,0,0,,clock ECO: 1 delay buffer at u_port0/clk and u_port3/clk; timing ECO 1 VT swap; signoff SS setup +6.4 ps and FF hold +1.7 ps
 022,2026-12-24,rsc_top,global_route,-10.9,,9.9,0,,,ring_clk pins fed from their port; pins within 18 ps of target; 731 hold buffers; not routed
+023,2026-12-24,rsc_port,global_route,0.4,,15.0,0,,,measured wire RC and rx_tvalid 410 ps without a fanout limit: 6149 hold buffers; placement vs global-route estimate 77.5%; replaced before detailed route
+023,2026-12-24,rsc_port,final,2.5,0.0,6.3,0,0,,fanout limit 24: 2941 hold buffers; DRT 3 h 29 min; post-CTS slack correlation 90.4%; RC fit M5 C -5.5%; ECO route stopped on DRT-1231

@@ -20,6 +20,14 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Flops and clock gates keep their masters. A new master reroutes the cell's
+# clock leaf and scan nets, and in run 023 a threshold swap of one flop sent
+# its leaf net, its scan enable (24 sinks) and five more nets back to the
+# router, whose first pass then stopped on a pin-access error (DRT-1231).
+set clocked_cells [concat [all_registers -cells] [get_cells -quiet -filter "ref_name =~ ICG*"]]
+set_dont_touch $clocked_cells
+puts "eco: [llength $clocked_cells] flops and clock gates kept as they are"
+
 remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)

@@ -54,8 +54,8 @@ timing reads both levels' netlists and SPEF.
 | Routing violations | 0 | rsc_port 0; rsc_top 0 | runs 019, 020 |
 | Static IR drop | 1% partition, 2% top | partition 0.48%; top 1.30% VDD, 1.24% VSS | runs 019, 020 |
 | Idle standard-cell power | at most 15% of sustained | 0.3% rsc_port (run 017), 1.6% rsc_top (4.87 of 305.7 mW) | runs 017, 020 |
-| RC correlation | 5% on every signal layer | C within 8.7%, R up to +55.5% on M2 (fails, run 019); the kit set-up now measures RC with OpenRCX and fits run 019 within 3.6% (not yet rebuilt) | run 019, commit fd2e9d5 |
-| Post-CTS slack correlation | 40 ps on 90% | 84.0% (fails) | run 019 |
+| RC correlation | 5% on every signal layer | R within 1.1% on every layer, C within 2.0% except M5 at -5.5% (fails) | run 023 |
+| Post-CTS slack correlation | 40 ps on 90% | 90.4% (529 of 585), median +15.1 ps | run 023 |
 
 On the RTL of commit 258c574 the bench's twelve runs pass at both levels.
 In run 020 `signoff` measures 99.1% line and 98.9% branch coverage at the
@@ -80,7 +80,7 @@ check passes on run 020's and run 021's layouts.
 It runs the reference model's tests, `signoff run --only lock,design,bench`
 on both levels, the partition's flow through global placement with its
 constraint, supply, macro and floorplan checks (`make ci-flow`), and
-`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit 097906d it took 70 minutes, at low priority beside the top's detailed route.
+`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit e053652 it took about 47 minutes, at low priority beside the partition's detailed route.
 `make model` runs the two Murphi models and `make model-faults` the faults
 planted in them, each of which must be found (outside CI; they need rumur).
 
@@ -112,15 +112,19 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- The committed flow is ahead of the routed results: the partitions'
-  `ring_clk` pins are fed from their port (run 022, judged at global route
-  only) and the kit set-up measures wire RC with OpenRCX (commit fd2e9d5).
-  The next `make` rebuilds both levels from synthesis, which takes about
-  eleven hours; the figures above come from the runs they name.
+- The committed flow is ahead of the signed-off results. Run 023 rebuilt
+  the partition with wire RC measured by OpenRCX, a fanout limit of 24 and
+  410 ps for `rx_tvalid`. It routed clean and meets timing before its ECO
+  (+2.5 ps setup, +6.3 ps hold), and both correlation figures come from
+  it, but its first ECO stopped in detailed routing (DRT-1231) and the ECO
+  now keeps flops and clock gates as they are; the partition's sign-off
+  and the top's rebuild on it are still to run. The signed-off partition
+  and the top figures above come from runs 019 and 021.
 - `rx_tvalid` also opens the partition's root clock gate, so it has the
   least room of the receive inputs at the top. Its partition budget was
-  380 ps up to run 021, which left no room for the top's route; the
-  committed constraints give it 410 ps (not yet built).
+  380 ps up to run 021, which left no room for the top's route, and is
+  410 ps from run 023. A top built to global route on run 023's
+  global-routed partition met setup by 6.4 ps and hold by 9.3 ps (flow).
 - In the routed top (run 021) the partitions' `ring_clk` pins still hang
   on the tree and come 120 to 253 ps after their target. Flat timing
   measures the top's ring outputs against the mean over all `ring_clk`
@@ -132,8 +136,9 @@ Besides those:
   and 1 h 57 min for the top on thirteen (runs 019, 020), which sets the
   pace of every rebuild.
 - `make signoff` (both levels from a clean checkout to GDS, then `signoff`
-  and the own checks) has not been run as one command; each of its steps
-  has been run on its own (runs 019, 020).
+  and the own checks) was started as one command in run 023, on a work
+  area holding only the kit set-up, and stopped at the partition's ECO.
+  Each of its steps has been run on its own (runs 019 to 021).
 - The top's own `clk` scan chains hold about 3,700 flops against about
   2,530 in a partition chain, so they set the shift length.
 - `signoff` problems met: `read_spef -path` loses boundary nets (flat timing
