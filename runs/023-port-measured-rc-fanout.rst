@@ -110,12 +110,23 @@ to 0.3 of the upper layers' tracks in its test block, and M5 carries more
 neighbours than that here, so its share needs raising. That is left for the
 next rebuild.
 
+Sign-off before the ECO
+-----------------------
+
+``signoff run signoff/rsc_port.toml`` on the routed database before the ECO
+(``build/signoff/rsc_port_023_final``, 27 minutes beside the ECO)::
+
+    SIGNOFF PASS rsc_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup at SS is +2.5 ps and hold at FF +5.8 ps over 54,743 endpoints, the
+static drop 0.48% (3.38 mV), the worst clock slew 42.6 ps and mutants 90%
+(control logic 100%).
+
 What was not run
 ----------------
 
-The partition's ECO database, its sign-off, the partition views and the
-whole top were not built in this run. A ``signoff`` run on the database
-before the ECO was started beside the new ECO and is not recorded here.
+The ECO database with flops and clock gates kept, its sign-off, the
+partition views and the whole top were not built in this run.
 The top was built to global route in a work area of its own, on views of
 this run's global-routed partition (setup +6.4 ps and hold +9.3 ps, 635
 hold buffers, flow, both corners); on that top the placement estimate is

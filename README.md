@@ -15,8 +15,9 @@ The design is **not signed off** as a whole. The partition, `rsc_port`, is:
 `signoff` passes all 27 of its checks on the database of its timing ECO
 (run 019), built with receive budgets that allow for the top's route and
 clock offset (420 ps for the stream's data, 380 ps for `rx_tvalid`, and
-data up to 40 ps early). The top, `rsc_top`, was built on that
-partition's views in run 020, with each partition's clock pin fed straight
+data up to 40 ps early), and all 28 on run 023's routed database, rebuilt
+with measured wire RC, a fanout limit and 410 ps for `rx_tvalid`. The top,
+`rsc_top`, was built on run 019's partition views in run 020, with each partition's clock pin fed straight
 from the clock port instead of hanging on the top's tree, and its ECO
 balanced the pins once more on extracted parasitics in run 021. On run
 021's database `signoff` passes 27 checks, drc included; setup at SS has
@@ -37,8 +38,8 @@ timing reads both levels' netlists and SPEF.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, rsc_port | 943 ps, WNS >= 0 | +8.5 ps (signoff, after the timing ECO) | run 019 |
-| Hold at FF, rsc_port | WNS >= 0 | +7.1 ps (signoff) | run 019 |
+| Core clock at SS, rsc_port | 943 ps, WNS >= 0 | +2.5 ps (signoff, routed, before the ECO) | run 023 |
+| Hold at FF, rsc_port | WNS >= 0 | +5.8 ps (signoff) | run 023 |
 | Core clock at SS, rsc_top | 943 ps, WNS >= 0 | +6.4 ps (signoff); flat -1.4 ps on 1 endpoint | run 021 |
 | Hold at FF, rsc_top | WNS >= 0 | +1.7 ps (signoff); flat -42.1 ps (TNS -85.3 ps) | run 021 |
 | Sustained receive, stalls | 0 cycles | 0 | bench `workload`, commit 258c574 |
@@ -112,14 +113,14 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- The committed flow is ahead of the signed-off results. Run 023 rebuilt
-  the partition with wire RC measured by OpenRCX, a fanout limit of 24 and
-  410 ps for `rx_tvalid`. It routed clean and meets timing before its ECO
-  (+2.5 ps setup, +6.3 ps hold), and both correlation figures come from
-  it, but its first ECO stopped in detailed routing (DRT-1231) and the ECO
-  now keeps flops and clock gates as they are; the partition's sign-off
-  and the top's rebuild on it are still to run. The signed-off partition
-  and the top figures above come from runs 019 and 021.
+- The committed flow is ahead of the top's results. Run 023 rebuilt the
+  partition with wire RC measured by OpenRCX, a fanout limit of 24 and
+  410 ps for `rx_tvalid`; its routed database passes `signoff` (28
+  checks) before the ECO, and both correlation figures come from it. Its
+  first ECO stopped in detailed routing (DRT-1231), and the ECO now keeps
+  flops and clock gates as they are. That ECO, the partition's views and
+  the top's rebuild on them are still to run; the top figures above come
+  from run 021, on run 019's partition.
 - `rx_tvalid` also opens the partition's root clock gate, so it has the
   least room of the receive inputs at the top. Its partition budget was
   380 ps up to run 021, which left no room for the top's route, and is
