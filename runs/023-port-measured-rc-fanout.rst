@@ -125,8 +125,15 @@ static drop 0.48% (3.38 mV), the worst clock slew 42.6 ps and mutants 90%
 What was not run
 ----------------
 
-The ECO database with flops and clock gates kept, its sign-off, the
-partition views and the whole top were not built in this run.
+The ECO with flops and clock gates kept was run once and stopped in its
+setup repair, which tried to buffer the swapped flop's output net and
+cannot put a buffer ahead of a load that must not be touched::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'fq_read_ptr\[1\]$_SDFFE_PN0P_/SI' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _01280_
+
+So the partition has no working ECO stage yet. Its sign-off, its views and
+the whole top were not built in this run.
 The top was built to global route in a work area of its own, on views of
 this run's global-routed partition (setup +6.4 ps and hold +9.3 ps, 635
 hold buffers, flow, both corners); on that top the placement estimate is

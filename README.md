@@ -117,9 +117,10 @@ Besides those:
   partition with wire RC measured by OpenRCX, a fanout limit of 24 and
   410 ps for `rx_tvalid`; its routed database passes `signoff` (28
   checks) before the ECO, and both correlation figures come from it. Its
-  first ECO stopped in detailed routing (DRT-1231), and the ECO now keeps
-  flops and clock gates as they are. That ECO, the partition's views and
-  the top's rebuild on them are still to run; the top figures above come
+  first ECO stopped in detailed routing (DRT-1231), and the second, which
+  keeps flops and clock gates as they are, stopped in setup repair
+  (RSZ-3006), so `make` does not yet pass the partition's ECO stage. The
+  partition's views and the top's rebuild on them are still to run; the top figures above come
   from run 021, on run 019's partition.
 - `rx_tvalid` also opens the partition's root clock gate, so it has the
   least room of the receive inputs at the top. Its partition budget was
