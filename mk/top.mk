@@ -1,7 +1,9 @@
 # Top level: the partition's abstract, then rsc_top from synthesis to GDS.
 # The top has rules of its own, because its synthesis reads the abstract.
 
-TOP_CORES := 4
+# Eight threads: the top's stages up to global route run beside at most
+# the partition's sign-off.
+TOP_CORES := 8
 
 # The top's detailed route is the longest step of the build and runs when
 # little else does.

@@ -24,9 +24,26 @@ foreach inst [$block getInsts] {
 # clock leaf and scan nets, and in run 023 a threshold swap of one flop sent
 # its leaf net, its scan enable (24 sinks) and five more nets back to the
 # router, whose first pass then stopped on a pin-access error (DRT-1231).
+# Their masters are barred as targets rather than the cells made
+# dont_touch: a dont_touch cell's pins take no buffer either, and the
+# setup repair of run 023 then stopped on a scan input (RSZ-3006).
 set clocked_cells [concat [all_registers -cells] [get_cells -quiet -filter "ref_name =~ ICG*"]]
-set_dont_touch $clocked_cells
-puts "eco: [llength $clocked_cells] flops and clock gates kept as they are"
+set clocked_masters [get_lib_cells -quiet {*/DFF* */SDF* */ICG* */DHL* */DLL* */ASYNC_DFF*}]
+set barred {}
+foreach lib_cell $clocked_masters {
+    dict set barred [get_name $lib_cell] 1
+}
+foreach cell $clocked_cells {
+    set ref [get_property $cell ref_name]
+    if {[[[ord::get_db] findMaster $ref] getType] eq "BLOCK"} {
+        continue
+    }
+    if {![dict exists $barred $ref]} {
+        error "eco: [get_full_name $cell] uses $ref, which the barred list misses"
+    }
+}
+set_dont_use $clocked_masters
+puts "eco: [llength $clocked_cells] flops and clock gates keep their masters ([dict size $barred] masters barred)"
 
 remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -84,6 +101,74 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A changed cell can take the access points of its neighbours' pins: in
+# run 023 the router stopped on the data pin of an untouched flop beside a
+# swapped one (DRT-1231). Signal nets of cells within a micron in the row,
+# and one row above and below, are routed again too; clock nets are left.
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+        lassign [dict get $placed $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+    }
+    lappend changed_cells $inst
+}
+set dbu [$block getDbUnitsPerMicron]
+set halo_x [expr {round(1.0 * $dbu)}]
+set halo_y [expr {round(0.27 * $dbu)}]
+set bin [expr {round(2.0 * $dbu)}]
+set bins {}
+foreach other [$block getInsts] {
+    if {[[$other getMaster] isFiller] || [[$other getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set obox [$other getBBox]
+    for {set bx [expr {[$obox xMin] / $bin}]} {$bx <= [$obox xMax] / $bin} {incr bx} {
+        for {set by [expr {[$obox yMin] / $bin}]} {$by <= [$obox yMax] / $bin} {incr by} {
+            dict lappend bins "$bx,$by" $other
+        }
+    }
+}
+set neighbour_nets 0
+foreach inst $changed_cells {
+    set box [$inst getBBox]
+    set xl [expr {[$box xMin] - $halo_x}]
+    set yl [expr {[$box yMin] - $halo_y}]
+    set xh [expr {[$box xMax] + $halo_x}]
+    set yh [expr {[$box yMax] + $halo_y}]
+    set seen {}
+    for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
+        for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+                continue
+            }
+            foreach other [dict get $bins "$bx,$by"] {
+                if {[dict exists $seen $other]} {
+                    continue
+                }
+                dict set seen $other 1
+                set obox [$other getBBox]
+                if {[$obox xMax] < $xl || [$obox xMin] > $xh || [$obox yMax] < $yl || [$obox yMin] > $yh} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
+                        continue
+                    }
+                    if {![dict exists $nets [$net getName]]} {
+                        dict set nets [$net getName] $net
+                        incr neighbour_nets
+                    }
+                }
+            }
+        }
+    }
+}
+puts "eco: $neighbour_nets nets of neighbouring cells routed again too"
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
