@@ -12,19 +12,19 @@ ring. It is built in SystemVerilog for ASAP7 at 1.06 GHz (943 ps at SS).
 ![rsc_top routed: four partitions, the top's strip above them, SRAMs at the sides](runs/rsc_top_routed.png)
 
 The design is **not signed off** as a whole. The partition, `rsc_port`, is:
-`signoff` passes all 27 of its checks on the database of its timing ECO
-(run 019), built with receive budgets that allow for the top's route and
-clock offset (420 ps for the stream's data, 380 ps for `rx_tvalid`, and
-data up to 40 ps early), and all 28 on run 023's routed database, rebuilt
-with measured wire RC, a fanout limit and 410 ps for `rx_tvalid`. The top,
-`rsc_top`, was built on run 019's partition views in run 020, with each partition's clock pin fed straight
-from the clock port instead of hanging on the top's tree, and its ECO
-balanced the pins once more on extracted parasitics in run 021. On run
-021's database `signoff` passes 27 checks, drc included; setup at SS has
-+6.4 ps and hold at FF +1.7 ps. The run reported FAIL only because the two
-pending slack rows had nothing left to hold open (they have been removed
-since, and the run was not repeated), and the mutant score stays open
-(see `tb/pending`), so the top is not signed off. RTL freeze is declared
+`signoff` passes all 28 of its checks on the database of its timing ECO
+(run 024), built with wire RC measured by OpenRCX, a fanout limit of 24 and
+receive budgets that allow for the top's route and clock offset (420 ps for
+the stream's data, 410 ps for `rx_tvalid`, and data up to 40 ps early). The
+top, `rsc_top`, was last built on run 019's partition views in runs 020 and
+021, with each partition's clock pin fed straight from the clock port
+instead of hanging on the top's tree, and its ECO balanced the pins once
+more on extracted parasitics. On run 021's database `signoff` passes 27
+checks, drc included; setup at SS has +6.4 ps and hold at FF +1.7 ps. The
+run reported FAIL only because the two pending slack rows had nothing left
+to hold open (they have been removed since, and the run was not repeated),
+and the mutant score stays open (see `tb/pending`), so the top is not
+signed off. RTL freeze is declared
 at commit 258c574: from there on an RTL change needs a reason from a
 report, a review or a failing test. Since then one comment has changed
 (the top ring node's settle wait, commit 0724010), after a fault-injection
@@ -38,8 +38,8 @@ timing reads both levels' netlists and SPEF.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, rsc_port | 943 ps, WNS >= 0 | +2.5 ps (signoff, routed, before the ECO) | run 023 |
-| Hold at FF, rsc_port | WNS >= 0 | +5.8 ps (signoff) | run 023 |
+| Core clock at SS, rsc_port | 943 ps, WNS >= 0 | +10.4 ps (signoff, after the ECO) | run 024 |
+| Hold at FF, rsc_port | WNS >= 0 | +6.0 ps (signoff) | run 024 |
 | Core clock at SS, rsc_top | 943 ps, WNS >= 0 | +6.4 ps (signoff); flat -1.4 ps on 1 endpoint | run 021 |
 | Hold at FF, rsc_top | WNS >= 0 | +1.7 ps (signoff); flat -42.1 ps (TNS -85.3 ps) | run 021 |
 | Sustained receive, stalls | 0 cycles | 0 | bench `workload`, commit 258c574 |
@@ -113,15 +113,10 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- The committed flow is ahead of the top's results. Run 023 rebuilt the
-  partition with wire RC measured by OpenRCX, a fanout limit of 24 and
-  410 ps for `rx_tvalid`; its routed database passes `signoff` (28
-  checks) before the ECO, and both correlation figures come from it. Its
-  first ECO stopped in detailed routing (DRT-1231), and the second, which
-  keeps flops and clock gates as they are, stopped in setup repair
-  (RSZ-3006), so `make` does not yet pass the partition's ECO stage. The
-  partition's views and the top's rebuild on them are still to run; the top figures above come
-  from run 021, on run 019's partition.
+- The top's figures come from run 021, on run 019's partition. Run 023
+  rebuilt the partition with measured wire RC, a fanout limit of 24 and
+  410 ps for `rx_tvalid`, and run 024 is its ECO; the partition's views
+  and the top are being rebuilt on it.
 - `rx_tvalid` also opens the partition's root clock gate, so it has the
   least room of the receive inputs at the top. Its partition budget was
   380 ps up to run 021, which left no room for the top's route, and is
@@ -139,8 +134,10 @@ Besides those:
   pace of every rebuild.
 - `make signoff` (both levels from a clean checkout to GDS, then `signoff`
   and the own checks) was started as one command in run 023, on a work
-  area holding only the kit set-up, and stopped at the partition's ECO.
-  Each of its steps has been run on its own (runs 019 to 021).
+  area holding only the kit set-up, and stopped at the partition's ECO,
+  whose stage passes since run 024. The rest of the chain continues from
+  that stage's result (runs 024 and 025); each of its steps has been run
+  on its own (runs 019 to 021).
 - The top's own `clk` scan chains hold about 3,700 flops against about
   2,530 in a partition chain, so they set the shift length.
 - `signoff` problems met: `read_spef -path` loses boundary nets (flat timing
