@@ -82,3 +82,17 @@ What was not run
 ``make correlation-rsc_port`` was not repeated: the ECO changed two cells,
 and run 023's figures (90.4% slack, M5 capacitance -5.5%) stand for the
 partition.
+
+Own checks
+----------
+
+On the ECO database, ``make targets-rsc_port scan-sim-rsc_port
+idle-power-rsc_port``::
+
+    info  rsc_port core utilization 58.7% (no limit)
+    PASS  rsc_port SLVT share of 45775 cells 0.6% (at most 25%)
+    PASS  rsc_port flops behind clock gates, of 10435 99.4% (at least 85.0%)
+    info  rsc_port clk latency at slow 408.0 ps (no limit)
+    info  rsc_port clk skew at slow 329.6 ps (no limit)
+    PASS scan shift: 5 chains
+    PASS  rsc_port idle standard-cell power 0.3% of sustained load (0.239 of 70.498 mW, at most 15.0%, an estimate from 98% of flops annotated)
