@@ -54,3 +54,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,2026-12-24,rsc_port,global_route,0.4,,15.0,0,,,measured wire RC and rx_tvalid 410 ps without a fanout limit: 6149 hold buffers; placement vs global-route estimate 77.5%; replaced before detailed route
 023,2026-12-24,rsc_port,final,2.5,0.0,6.3,0,0,,fanout limit 24: 2941 hold buffers; DRT 3 h 29 min; post-CTS slack correlation 90.4%; RC fit M5 C -5.5%; ECO route stopped on DRT-1231
 024,2026-12-24,rsc_port,eco,10.4,0.0,6.3,0,0,,ECO with flop and clock-gate masters barred and neighbour nets rerouted: 1 buffer and 1 VT swap; 101 nets rerouted; signoff PASS (setup +10.4 ps SS hold +6.0 ps FF)
+025,2026-12-25,rsc_top,global_route,0.2,,9.6,0,,,top rebuilt on run 024's partition views: 2142 hold buffers after the tree
+025,2026-12-25,rsc_top,eco,6.7,0.0,-2.6,0,0,,routed -31.7/-10.9 ps; clock ECO 3 buffers; timing ECO 11 resized and 5 hold buffers; hold still -2.6 ps at FF (flow); signoff not run on it

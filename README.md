@@ -24,7 +24,9 @@ checks, drc included; setup at SS has +6.4 ps and hold at FF +1.7 ps. The
 run reported FAIL only because the two pending slack rows had nothing left
 to hold open (they have been removed since, and the run was not repeated),
 and the mutant score stays open (see `tb/pending`), so the top is not
-signed off. RTL freeze is declared
+signed off. Run 025 rebuilt the top on run 024's partition; after its ECO
+it meets setup at SS by 6.7 ps but misses hold at FF by 2.6 ps (flow,
+both corners), and `signoff` has not been run on it yet. RTL freeze is declared
 at commit 258c574: from there on an RTL change needs a reason from a
 report, a review or a failing test. Since then one comment has changed
 (the top ring node's settle wait, commit 0724010), after a fault-injection
@@ -40,8 +42,8 @@ timing reads both levels' netlists and SPEF.
 |---|---|---|---|
 | Core clock at SS, rsc_port | 943 ps, WNS >= 0 | +10.4 ps (signoff, after the ECO) | run 024 |
 | Hold at FF, rsc_port | WNS >= 0 | +6.0 ps (signoff) | run 024 |
-| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | +6.4 ps (signoff); flat -1.4 ps on 1 endpoint | run 021 |
-| Hold at FF, rsc_top | WNS >= 0 | +1.7 ps (signoff); flat -42.1 ps (TNS -85.3 ps) | run 021 |
+| Core clock at SS, rsc_top | 943 ps, WNS >= 0 | +6.4 ps (signoff); flat -1.4 ps on 1 endpoint; rebuilt top +6.7 ps (flow) | runs 021, 025 |
+| Hold at FF, rsc_top | WNS >= 0 | +1.7 ps (signoff); flat -42.1 ps (TNS -85.3 ps); rebuilt top -2.6 ps (flow) | runs 021, 025 |
 | Sustained receive, stalls | 0 cycles | 0 | bench `workload`, commit 258c574 |
 | Eligible packets passed through | 0 | 0 | bench `workload`, commit 258c574 |
 | Eligible packets per 1000 cycles | at least 90.9 | 90.909 | bench `workload`, commit 258c574 |
@@ -113,10 +115,12 @@ Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
 - The design is about 1.5 times its planned cell count (run 001).
-- The top's figures come from run 021, on run 019's partition. Run 023
-  rebuilt the partition with measured wire RC, a fanout limit of 24 and
-  410 ps for `rx_tvalid`, and run 024 is its ECO; the partition's views
-  and the top are being rebuilt on it.
+- The top's sign-off figures come from run 021, on run 019's partition.
+  Run 025 rebuilt the top on run 024's partition views (its ECO's
+  partition): routed, it missed setup by 31.7 ps and hold by 10.9 ps;
+  after the clock and timing ECOs setup has +6.7 ps and hold -2.6 ps at
+  FF (flow). Its hold is to be closed and `signoff`, flat timing and the
+  top's own checks run on it.
 - `rx_tvalid` also opens the partition's root clock gate, so it has the
   least room of the receive inputs at the top. Its partition budget was
   380 ps up to run 021, which left no room for the top's route, and is
