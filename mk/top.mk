@@ -128,8 +128,12 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/route.done
 TOP_ECO_BASE := $(call results,rsc_top)
 $(eval $(call top_inputs,$(TOP_STAMPS)/eco_clock.inputs,flow/rsc_top/eco_clock.tcl flow/common/open_design.tcl \
 	flow/common/clock_arrival.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/final.inputs,'ECO_CORES=$(ECO_CORES)'))
+# Hold buffers added by the timing ECO lose a few ps once routed: in run
+# 025 hold went from +0.2 ps before the ECO's route to -2.6 ps after it,
+# so the top's ECO repairs hold to a margin of 5 ps.
+TOP_ECO_HOLD_MARGIN := 5
 $(eval $(call top_inputs,$(TOP_STAMPS)/eco.inputs,flow/common/eco_timing.tcl flow/common/open_design.tcl \
-	flow/common/report_corners.tcl,$(TOP_STAMPS)/eco_clock.inputs,'ECO_CORES=$(ECO_CORES)'))
+	flow/common/report_corners.tcl,$(TOP_STAMPS)/eco_clock.inputs,'ECO_CORES=$(ECO_CORES) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)'))
 
 $(TOP_STAMPS)/eco_clock.done: $(TOP_STAMPS)/eco_clock.inputs $(TOP_STAMPS)/final.done
 	for ext in odb sdc spef v gds; do \
@@ -144,7 +148,7 @@ $(TOP_STAMPS)/eco_clock.done: $(TOP_STAMPS)/eco_clock.inputs $(TOP_STAMPS)/final
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/eco_clock.done
 	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		RSC_DATABASE=$(TOP_ECO_BASE)/5_4_eco_clock.odb RSC_ECO_SDC=$(TOP_ECO_BASE)/6_final_pre_eco.sdc \
-		RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=0
+		RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	$(top_orfs) do-6_final.sdc do-6_report do-gds
 	touch $@
 

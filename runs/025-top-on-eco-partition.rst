@@ -72,5 +72,13 @@ What was not run
 
 ``signoff`` on the ECO database, flat timing, ``make targets-rsc_top``,
 ``make scan-sim-rsc_top`` and the top's idle power were not run on this
-build. The next step is a hold pass on the ECO database (or a hold margin
-in the timing ECO) and then ``make signoff`` from this stage.
+build.
+
+A probe on the ECO database (``report_checks -path_delay min`` at FF, both
+corners' parasitics) finds two endpoints under zero: the completion
+stream's skid register in ``u_pair1`` from ``cpl1_tready`` (-2.6 ps) and
+``u_pair1.u_link.head[10]`` (-1.5 ps). The ECO had repaired hold to
++0.2 ps before routing its buffers, so the top's timing ECO now repairs
+hold to a margin of 5 ps (``TOP_ECO_HOLD_MARGIN`` in ``mk/top.mk``). That
+change was committed after this run and has not been run: ``make`` reruns
+the top's timing ECO stage from run 025's clock ECO database.

@@ -119,8 +119,9 @@ Besides those:
   Run 025 rebuilt the top on run 024's partition views (its ECO's
   partition): routed, it missed setup by 31.7 ps and hold by 10.9 ps;
   after the clock and timing ECOs setup has +6.7 ps and hold -2.6 ps at
-  FF (flow). Its hold is to be closed and `signoff`, flat timing and the
-  top's own checks run on it.
+  FF (flow), at two endpoints in `u_pair1`. The top's timing ECO now
+  repairs hold to 5 ps (committed after run 025, not yet run); `signoff`,
+  flat timing and the top's own checks are still to run on the result.
 - `rx_tvalid` also opens the partition's root clock gate, so it has the
   least room of the receive inputs at the top. Its partition budget was
   380 ps up to run 021, which left no room for the top's route, and is
