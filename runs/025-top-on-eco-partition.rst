@@ -60,8 +60,10 @@ database before both ECO stages (``build/signoff/rsc_top_025_final``,
 beside the ECOs) had passed lock, size, design, structure, equiv,
 crossings, bench, grid, coverage, placement, lvs, gatesim, power, rtl,
 parasitics, electrical, corners, ir, macros, exceptions, clocks,
-constrained, sdc and routing when the session's runs ended; ``mutants``
-and ``drc`` had not finished, so that run gave no verdict. Its ``slack``
+constrained, sdc and routing, and left ``mutants`` open with the same
+eight survivors as run 021 (22 of 30 caught, 73%, at least 85% needed);
+``drc`` had not finished when the session's runs ended, so that run gave
+no verdict. Its ``slack``
 failed, as the flow had shown::
 
     fail setup/func/SS: -0.031739 ns (at least 0), u_pair1.slot_enable$_SDFFE_PN0P_/QN to u_pair1.slot_enable$_SDFFE_PN0P_/D; 24 of 16955 endpoints miss, by 0.2778 ns in all
