@@ -154,7 +154,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/eco_clock.done
 	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		RSC_DATABASE=$(TOP_ECO_BASE)/5_4_eco_clock.odb RSC_ECO_SDC=$(TOP_ECO_BASE)/5_4_eco_clock.sdc \
 		RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
-	$(top_orfs) do-6_final.sdc do-6_report do-gds
+	cp $(TOP_ECO_BASE)/6_1_fill.sdc $(TOP_ECO_BASE)/6_final.sdc
+	$(top_orfs) do-6_report do-gds
 	touch $@
 
 .PHONY: synth-rsc_top floorplan-rsc_top global-place-rsc_top place-rsc_top cts-rsc_top global-route-rsc_top

@@ -56,3 +56,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024,2026-12-24,rsc_port,eco,10.4,0.0,6.3,0,0,,ECO with flop and clock-gate masters barred and neighbour nets rerouted: 1 buffer and 1 VT swap; 101 nets rerouted; signoff PASS (setup +10.4 ps SS hold +6.0 ps FF)
 025,2026-12-25,rsc_top,global_route,0.2,,9.6,0,,,top rebuilt on run 024's partition views: 2142 hold buffers after the tree
 025,2026-12-25,rsc_top,eco,6.7,0.0,-2.6,0,0,,routed -31.7/-10.9 ps; clock ECO 3 buffers; timing ECO 11 resized and 5 hold buffers; hold still -2.6 ps at FF (flow); signoff not run on it
+026,2026-12-25,rsc_top,eco,6.9,0.0,4.2,0,0,,timing ECO with hold to 5 ps: 11 resized and 32 hold buffers; signoff setup -11.4 ps at hw0_tready (port budgets' reference register 18.3 ps later on the routed tree than in the flow's SDC)
+026,2026-12-25,rsc_top,eco,12.4,0.0,4.7,0,0,,SDC read again on the routed tree before the timing ECO: 14 resized and 13 hold buffers; signoff setup +13.4 ps SS hold +4.7 ps FF; 29 checks pass and mutants stay open; flat timing +3.7/+3.0 ps
