@@ -107,6 +107,18 @@ hold +4.7 ps at FF (func and shift). Static drop 1.30% on VDD and 1.24%
 on VSS (2% allowed). The mutants are the same draw with the same eight
 survivors as in runs 021 and 025 (``tb/pending``).
 
+``runs/signoff.csv`` holds the figures of two further runs with
+``--record`` on the same databases, beside the CI rehearsal
+(``build/signoff/rsc_port_026r``, ``build/signoff/rsc_top_026r``)::
+
+    SIGNOFF PASS rsc_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN rsc_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+(with ``--record`` the ``record`` check writes the table instead of
+comparing it, hence one check fewer). The top's recorded figures moved
+from run 021's: setup slack 6.4 to 13.4 ps, hold slack 1.7 to 4.7 ps,
+cell area 5,337 to 5,349 um2, wire 540,989 to 540,166 um.
+
 Flat timing and own checks
 --------------------------
 

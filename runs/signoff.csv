@@ -5,35 +5,35 @@ rsc_port,bench_load_end_ns,83492.3
 rsc_port,bench_load_start_ns,65485.7
 rsc_port,bench_passed_eligible,0
 rsc_port,bench_rx_stall_cycles,0
-rsc_port,cell_area_um2,7233.88
+rsc_port,cell_area_um2,7225.51
 rsc_port,core_area_um2,18678.8
 rsc_port,die_area_um2,19276.4
 rsc_port,excepted_endpoints,1874
 rsc_port,exceptions,7
-rsc_port,hold_slack_ns,0.007101
+rsc_port,hold_slack_ns,0.006027
 rsc_port,max_delays_ns,10.943
 rsc_port,period_ns,0.943
-rsc_port,power_mw,28.4754
-rsc_port,setup_slack_ns,0.00853
+rsc_port,power_mw,28.445
+rsc_port,setup_slack_ns,0.010434
 rsc_port,synth_cells,36488
 rsc_port,timed_endpoints,54743
-rsc_port,wire_length_um,335729
+rsc_port,wire_length_um,336985
 rsc_top,bench_cycles,92538
 rsc_top,bench_eligible_per_kcycle,90.909
 rsc_top,bench_load_end_ns,83492.3
 rsc_top,bench_load_start_ns,65485.7
 rsc_top,bench_passed_eligible,0
 rsc_top,bench_rx_stall_cycles,0
-rsc_top,cell_area_um2,5337.08
+rsc_top,cell_area_um2,5348.63
 rsc_top,core_area_um2,124139
 rsc_top,die_area_um2,126020
 rsc_top,excepted_endpoints,822
 rsc_top,exceptions,14
-rsc_top,hold_slack_ns,0.001665
+rsc_top,hold_slack_ns,0.004705
 rsc_top,max_delays_ns,10.943
 rsc_top,period_ns,0.943
-rsc_top,power_mw,145.266
-rsc_top,setup_slack_ns,0.006389
+rsc_top,power_mw,145.3
+rsc_top,setup_slack_ns,0.013387
 rsc_top,synth_cells,26894
 rsc_top,timed_endpoints,44765
-rsc_top,wire_length_um,540989
+rsc_top,wire_length_um,540166

@@ -79,9 +79,10 @@ with run 018 and passed.
     make test
 
 It runs the reference model's tests, `signoff run --only lock,design,bench`
-on both levels, the partition's flow through global placement with its
+on both levels (with `coverage,mutants` at the top, whose RTL holds the
+partition's), the partition's flow through global placement with its
 constraint, supply, macro and floorplan checks (`make ci-flow`), and
-`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit e053652 it took about 47 minutes, at low priority beside the partition's detailed route.
+`signoff run --early` on both levels. `.ci/run` calls it; on a clean clone of commit 181ddbf it took about 55 minutes, at low priority beside two `signoff` runs (about 20 minutes on an idle machine, commit 0280fe2).
 `make model` runs the two Murphi models and `make model-faults` the faults
 planted in them, each of which must be found (outside CI; they need rumur).
 
