@@ -43,7 +43,7 @@ endef
 
 define level
 $(call stage_inputs,$(1),synth,$(call rtl_files,$(1)) flow/$(1)/config.mk flow/common/synth.tcl flow/common/abc_delay.script flow/common/count_cells.tcl constraints/$(1).sdc constraints/$(1).flow.sdc $(wildcard $(KIT)/*),)
-$(call stage_inputs,$(1),floorplan,flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/common/scan_swap.tcl flow/common/scan_trace.tcl flow/common/check_supplies.tcl,synth)
+$(call stage_inputs,$(1),floorplan,flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/pin_positions.tcl) flow/common/scan_swap.tcl flow/common/scan_trace.tcl flow/common/check_supplies.tcl,synth)
 $(call stage_inputs,$(1),global_place,flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/scan_trace.tcl flow/common/connect_supplies.tcl,floorplan)
 $(call stage_inputs,$(1),place,flow/common/place_repair.tcl $(wildcard flow/$(1)/place_repair.tcl),global_place)
 $(call stage_inputs,$(1),cts,flow/common/detach_sram_clocks.tcl flow/common/cts_repair.tcl flow/common/scan_restitch.tcl flow/common/scan_trace.tcl flow/common/report_corners.tcl,place)

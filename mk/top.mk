@@ -67,11 +67,26 @@ $(ABSTRACT)/stamps/latency.done: $(ABSTRACT)/stamps/abstract.done flow/rsc_top/p
 .PHONY: abstract-rsc_port
 abstract-rsc_port: $(ABSTRACT)/stamps/abstract.done
 
+# The partition's pins were placed once by flow/rsc_port/pins.tcl and are
+# kept in flow/rsc_port/pin_positions.tcl, so that a new partition run leaves
+# its LEF, and with it the top's layout, as it was. This rule writes them
+# again from the partition's database. Without the file, pins.tcl places
+# them afresh.
+.PHONY: pin-positions-rsc_port
+pin-positions-rsc_port:
+	$(call orfs,rsc_port) WORK_HOME=$(FLOW_BUILD)/rsc_port_pins run RUN_SCRIPT=flow/rsc_port/write_pin_positions.tcl \
+		RUN_LOG_NAME_STEM=pins RSC_DATABASE=$(PORT_DATABASE) RSC_PIN_FILE=$(CURDIR)/flow/rsc_port/pin_positions.tcl
+
 # top stages
-$(eval $(call top_inputs,$(TOP_STAMPS)/synth.inputs,$(call rtl_files,rsc_top) flow/rsc_top/config.mk \
+# Synthesis to route follow the partition's LEF, whose pins are fixed
+# (flow/rsc_port/pin_positions.tcl). A change of the partition that leaves
+# its LEF alone reruns the top from its ECO stages, which re-time and repair
+# the routed top against the partition's new timing views and latency.
+TOP_RTL_FILES := rtl/rsc_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv)
+TOP_VIEW_FILES = $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/rsc_port_$(corner).lib) $(ABSTRACT)/rsc_port_latency.tcl
+$(eval $(call top_inputs,$(TOP_STAMPS)/synth.inputs,$(TOP_RTL_FILES) flow/rsc_top/config.mk \
 	flow/common/synth.tcl flow/common/abc_delay.script flow/common/count_cells.tcl \
-	constraints/rsc_top.sdc constraints/rsc_top.flow.sdc $(wildcard $(KIT)/*) \
-	$(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/rsc_port_$(corner).lib) $(ABSTRACT)/rsc_port.lef,$(ABSTRACT)/stamps/abstract.inputs))
+	constraints/rsc_top.sdc constraints/rsc_top.flow.sdc $(wildcard $(KIT)/*) $(ABSTRACT)/rsc_port.lef))
 $(TOP_STAMPS)/synth.inputs: $(ABSTRACT)/stamps/abstract.done
 $(eval $(call top_inputs,$(TOP_STAMPS)/floorplan.inputs,flow/rsc_top/floorplan.tcl flow/rsc_top/macros.tcl \
 	flow/rsc_top/pdn.tcl flow/rsc_top/rail_feeds.tcl flow/common/scan_swap.tcl flow/common/scan_trace.tcl flow/common/check_supplies.tcl,$(TOP_STAMPS)/synth.inputs))
@@ -83,7 +98,8 @@ $(eval $(call top_inputs,$(TOP_STAMPS)/cts.inputs,flow/rsc_top/detach_sram_clock
 $(eval $(call top_inputs,$(TOP_STAMPS)/global_route.inputs,flow/rsc_top/grt_balance.tcl flow/rsc_top/register_balance.tcl flow/common/report_corners.tcl,$(TOP_STAMPS)/cts.inputs))
 $(eval $(call top_inputs,$(TOP_STAMPS)/route.inputs,flow/rsc_top/config.mk,$(TOP_STAMPS)/global_route.inputs,'ROUTE_CORES=$(TOP_ROUTE_CORES)'))
 $(eval $(call top_inputs,$(TOP_STAMPS)/final.inputs,flow/rsc_top/final_layers.tcl flow/common/final_timing.tcl \
-	$(wildcard $(RSC_PORT_GDS)),$(TOP_STAMPS)/route.inputs))
+	$(wildcard $(RSC_PORT_GDS)) $(TOP_VIEW_FILES),$(TOP_STAMPS)/route.inputs))
+$(TOP_STAMPS)/final.inputs: $(ABSTRACT)/stamps/latency.done
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 	$(top_orfs) do-yosys-canonicalize do-yosys do-1_synth
@@ -102,7 +118,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs $(TOP_STAMPS)/global_place.
 	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done $(ABSTRACT)/stamps/latency.done
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done | $(ABSTRACT)/stamps/latency.done
 	$(top_orfs) do-4_1_cts do-4_cts
 	touch $@
 

@@ -34,6 +34,10 @@ export RSC_UTILIZATION = 54
 export RSC_ASPECT = 1.2
 export RSC_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(RSC_FLOW_DIR)/rsc_port/floorplan.tcl
+
+# core size and pins of the partition that the top was laid out with
+export RSC_CORE_SIZE = 149.688 124.740
+export FOOTPRINT_TCL = $(wildcard $(RSC_FLOW_DIR)/rsc_port/pin_positions.tcl)
 export POST_FLOORPLAN_TCL = $(RSC_FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RSC_FLOW_DIR)/rsc_port/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0

@@ -31,6 +31,13 @@ set row_pair 0.54
 set site 0.054
 set core_height [expr {$row_pair * round(sqrt($core_area / $aspect) / $row_pair)}]
 set core_width [expr {$site * round($core_area / $core_height / $site)}]
+
+# The core keeps the size for which pin_positions.tcl was written, so that
+# the LEF that the top was laid out with still holds.
+if {[info exists ::env(RSC_CORE_SIZE)] && $::env(RSC_CORE_SIZE) ne ""} {
+    puts [format "core from the synthesized area: %.3f x %.3f um, kept at %s um" $core_width $core_height $::env(RSC_CORE_SIZE)]
+    lassign $::env(RSC_CORE_SIZE) core_width core_height
+}
 set margin $::env(RSC_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
