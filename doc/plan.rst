@@ -98,6 +98,11 @@ The issue stage takes at most one op per cycle and never issues in two
 consecutive cycles. Its priority is install, then error close, then packet
 header, then sweeper visit. An eligible header issues only in a cycle in which
 the mask unit accepts, and the ops behind it wait, so order is kept. A sweeper
+visit does not issue while a header is in the issue register. A visit in the
+cycle before the mask unit accepts would bar that cycle, and the mask unit
+accepts only every other cycle while a packet circles it, so at ``SWEEP`` 1 or
+2 the header would wait a whole mask turn and the port would take one eligible
+packet per 20 cycles. A sweeper
 visit, install or error close reserves an entry of the 16-entry op-close FIFO
 at issue, and one entry is kept back for the error close (see Delay line and
 egress below).
@@ -105,9 +110,13 @@ egress below).
 The lookup SRAMs (connection ID, key bytes 0 to 7, key bytes 8 to 15) are read
 at the flow index before issue. An install writes them at its issue, so a
 header issued later reads the new flow and one issued earlier has already read
-the old one. This is how the interface's rule that an install is ordered when
-it is taken from the ring node is met. The connection ID compare is made at
-issue and travels with the op.
+the old one. In the cycle the ring node hands an install over, the issue stage
+notes the frame queue's write pointer, and the install waits until the oldest
+frame whose header has not issued lies at or above it. Every frame that arrived
+before the hand-over is then decided first, against the old flow. This is how
+the interface's rule that an install is ordered when it is taken from the ring
+node is met. The connection ID compare is made at issue and travels with the
+op.
 
 The fourth context SRAM holds the state word, and the decision stage alone
 reads and writes it. A state word read at lookup time would be about 25 cycles
@@ -164,8 +173,9 @@ register in cycle 32. Had B been decided in cycle 33, A would have been
 written in cycle 31 and B would have read it from the SRAM.
 
 **Sweeper.** Every ``SWEEP`` cycles the sweeper asks to visit the next flow
-index. The visit is the lowest-priority op, so a long run of minimum-size QUIC
-frames, which takes every issue slot, delays the sweep. A visit raises the age
+index. The visit is the lowest-priority op and waits while a header is in the
+issue register, so a long run of minimum-size QUIC frames, which takes every
+issue slot, delays the sweep. A visit raises the age
 of an open batch, or closes it (aged) when the age is already 3.
 
 **Install and remove.** At its decision an install closes any open batch at

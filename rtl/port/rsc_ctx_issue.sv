@@ -1,9 +1,11 @@
 // Issue stage of the context pipeline: clear walk, lookup and op arbiter.
 // After reset we write zero into every context word, then take at most one op every
-// other cycle, in the order install, error close, packet header, sweeper visit. A header
-// waits in one register while we read its connection ID and key, and issues in a cycle
-// whose lookup data belongs to it. Ops that may close a batch reserve an op-close entry,
-// and the last entry is left to the error close.
+// other cycle, in the order install, error close, packet header, sweeper visit. An install
+// waits until every frame that arrived before the ring node handed it over has issued, and a
+// sweeper visit waits while a header is in the issue register. A header waits there while we
+// read its connection ID and key, and issues in a cycle whose lookup data belongs to it. Ops
+// that may close a batch reserve an op-close entry, and the last entry is left to the error
+// close.
 module rsc_ctx_issue (
   input  logic         clk,
   input  logic         rst_n,
@@ -120,6 +122,10 @@ module rsc_ctx_issue (
   logic         undecided_valid;
   logic [4:0]   undecided_tag;
   logic [5:0]   undecided_ptr;
+  logic         inst_seen;
+  logic [5:0]   inst_barrier;
+  logic [5:0]   inst_ahead;
+  logic         inst_older;
 
   // clear walk
   always_ff @(posedge clk) begin
@@ -145,10 +151,10 @@ module rsc_ctx_issue (
   assign reserve_ok = (opc_reserved < 5'(OPC_DEPTH - 1));
   assign error_reserve_ok = (opc_reserved != 5'(OPC_DEPTH));
   assign can_issue = !clearing && !issued_last;
-  assign install_go = can_issue && inst_valid && reserve_ok;
+  assign install_go = can_issue && inst_valid && !inst_older && reserve_ok;
   assign error_go = can_issue && err_valid && error_reserve_ok && !install_go;
   assign header_go = can_issue && head_valid && lookup_fresh && (!head_eligible || mask_accept) && !install_go && !error_go;
-  assign sweep_go = can_issue && sweep_pending && reserve_ok && !install_go && !error_go && !header_go;
+  assign sweep_go = can_issue && sweep_pending && reserve_ok && !head_valid && !install_go && !error_go;
 
   assign inst_ready = install_go;
   assign err_ready = error_go;
@@ -256,6 +262,27 @@ module rsc_ctx_issue (
   assign undecided_valid = head_valid || pend_valid;
   assign undecided_tag = head_valid ? head_tag : pend_tag;
   assign undecided_ptr = fq_rd_ptr + {1'b0, undecided_tag - fq_rd_ptr[4:0]};
+
+  // install barrier
+  // An install is ordered at the cycle the ring node hands it over, so the frames that had
+  // arrived by then (below the write pointer of that cycle) issue first. The difference is 1
+  // to 32 exactly when the oldest undecided frame lies below the barrier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inst_seen <= 1'b0;
+    end else begin
+      inst_seen <= inst_valid && !install_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inst_valid && !inst_seen) begin
+      inst_barrier <= fq_wr_ptr;
+    end
+  end
+
+  assign inst_ahead = (inst_seen ? inst_barrier : fq_wr_ptr) - undecided_ptr;
+  assign inst_older = undecided_valid && (inst_ahead != 6'd0) && (inst_ahead <= 6'd32);
   assign op_ref = header_go ? {1'b0, head_tag} : (undecided_valid ? undecided_ptr : fq_wr_ptr);
   assign op_number = error_go ? {21'd0, err_oldest} : head_pn;
 
