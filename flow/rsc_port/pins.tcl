@@ -4,6 +4,23 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# pins kept from pin_positions.tcl
+# With FOOTPRINT_TCL the floorplan has placed every pin. The stock step means
+# to skip place_pins then, but it has erased FOOTPRINT_TCL by this stage, and
+# place_pins stops on a block with no pin left to place.
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ni {FIRM FIXED PLACED COVER LOCKED}} {
+        incr unplaced
+    }
+}
+if {$unplaced == 0} {
+    proc ::place_pins {args} {
+        puts "pins: every pin was placed by the floorplan"
+    }
+    return
+}
 set die [$block getDieArea]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
