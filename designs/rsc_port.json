@@ -64,7 +64,9 @@
       "+test=sleep",
       "+test=ctx_collide",
       "+test=error_reuse",
-      "+test=pop_splice"
+      "+test=pop_splice",
+      "+test=rx_rate_sweep",
+      "+test=install_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,6 +21,7 @@ module rsc_tb;
   // the free-list build writes 2048 link entries, one a cycle, before any beat or release may be taken
   localparam int FREE_LIST_BUILD = 2048;
   localparam int WARMUP_FRAMES = 64;
+  localparam real RING_PERIOD_NS = 10.0;
 
   logic clk;
   logic rst_n;
@@ -172,7 +173,7 @@ module rsc_tb;
     ring_clk = 1'b0;
     #3.7;
     forever begin
-      #5.0;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = ~ring_clk;
     end
   end
@@ -188,9 +189,15 @@ module rsc_tb;
   bit ever_reset;
   // slots left in a pair's two slot queues when its free list is empty at the end, -1 if unknown
   int queued_at_end [2];
+  real core_rise_ns;
+  // rx_tready low while the port still has frames to send
+  bit ready_watch;
+  longint ready_low [4];
+  longint ready_low_first [4];
 
   always @(posedge clk) begin
     cycle++;
+    core_rise_ns = $realtime;
     reset_age = rst_n ? 0 : reset_age + 1;
     since_release = rst_n ? since_release + 1 : 0;
     for (int p = 0; p < 4; p++) begin
@@ -205,6 +212,12 @@ module rsc_tb;
       end
       if (rx_tvalid[p] && rx_tready[p] !== 1'b1) begin
         rx_refused[p]++;
+      end
+      if (ready_watch && rx_position[p] < list_size[epoch_now][p] && rx_tready[p] !== 1'b1) begin
+        if (ready_low[p] == 0) begin
+          ready_low_first[p] = cycle;
+        end
+        ready_low[p]++;
       end
       if (reset_age > 8 && rx_tready[p] !== 1'b0) begin
         error($sformatf("rx%0d_tready is not low during the core reset", p));
@@ -247,6 +260,10 @@ module rsc_tb;
   longint ring_cycle;
   longint ring_reset_age;
   longint ring_accept_cycle;
+  longint ring_accept_core;
+  real ring_accept_ns;
+  real ring_answer_ns;
+  real ring_rise_ns;
   bit ring_lock;
   bit ring_waiting;
   bit ring_accepted;
@@ -255,6 +272,8 @@ module rsc_tb;
   bit ring_now;
   // a token that is set when the ring takes the next request, 0 for none
   int accept_token;
+  // the install whose INSTALL write is offered, -1 for none
+  int install_writing;
   // SLOT_ENABLE bits that a write across a ring reset set before bring-up
   logic [1:0] enabled_early;
   logic [47:0] ring_response;
@@ -267,6 +286,7 @@ module rsc_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    ring_rise_ns = $realtime;
     ring_reset_age = ring_rst_n ? 0 : ring_reset_age + 1;
     if (ring_out_valid === 1'b1) begin
       last_progress = cycle;
@@ -279,7 +299,11 @@ module rsc_tb;
         error($sformatf("ring response %h with no request outstanding", ring_out_data));
       end else begin
         ring_response = ring_out_data;
+        ring_answer_ns = $realtime;
         ring_answered = 1'b1;
+        if (install_writing >= 0 && ring_out_data[47:46] == 2'(KIND_RESPONSE)) begin
+          install_answered_ns[install_writing] = $realtime;
+        end
         ring_waiting = 1'b0;
       end
     end
@@ -290,6 +314,12 @@ module rsc_tb;
       ring_waiting = 1'b1;
       ring_accepted = 1'b1;
       ring_accept_cycle = ring_cycle;
+      ring_accept_core = cycle;
+      ring_accept_ns = $realtime;
+      if (install_writing >= 0) begin
+        install_taken_ns[install_writing] = $realtime;
+        install_taken_cycle[install_writing] = cycle;
+      end
       if (accept_token != 0) begin
         token_done[accept_token] = 1'b1;
         accept_token = 0;
@@ -471,16 +501,27 @@ module rsc_tb;
     end
   endtask
 
+  // the ring master notes when the write is taken and answered
+  task automatic install_write(input install_t r, output int kind);
+    logic [31:0] rdata;
+    install_writing = r.number;
+    ring_access(r.node, INSTALL, 1'b1, {23'd0, r.remove, 8'(r.index)}, kind, rdata);
+    install_writing = -1;
+    if (kind != KIND_RESPONSE) begin
+      install_taken_ns[r.number] = 0.0;
+      install_answered_ns[r.number] = 0.0;
+    end
+  endtask
+
   task automatic install_flow(input install_t r, input bit retry);
     int kind;
-    logic [31:0] rdata;
     stage_flow(r);
     // some frames are timed from the cycle the ring takes the INSTALL write
     if (r.early) begin
       accept_token = r.token;
     end
     forever begin
-      ring_access(r.node, INSTALL, 1'b1, {23'd0, r.remove, 8'(r.index)}, kind, rdata);
+      install_write(r, kind);
       if (kind == KIND_RESPONSE) begin
         break;
       end
@@ -493,9 +534,87 @@ module rsc_tb;
     end
   endtask
 
+  // An INSTALL write timed from the first beat of the segment that the case puts ahead of it.
+  // Aimed, the gated frames go so that the ring takes the write offset cycles after that beat as
+  // long as rx_tready stays high. Following, the traffic runs on and the write is offered at once
+  // after the beat, so that the ring takes it at its next edge.
+  task automatic timed_install(input install_t r);
+    int port;
+    int segment;
+    int gate_position;
+    int lead;
+    int id;
+    int kind;
+    real ring_edge;
+    real aim;
+    real first_edge;
+    real remainder;
+    port = r.node - 1;
+    segment = r.after - 1;
+    stage_flow(r);
+
+    if (r.follow) begin
+      while (first_beat_time[segment] == 0) begin
+        @(negedge clk);
+        #0.01;
+      end
+      ring_now = 1'b1;
+      install_write(r, kind);
+    end else begin
+      gate_position = first_waiting(port, r.gate);
+      lead = 0;
+      for (int k = gate_position; port_list[epoch_now][port][k] != segment; k++) begin
+        id = port_list[epoch_now][port][k];
+        lead += beats_of(frames[id].wire_len) * frames[id].repeat_count + frames[port_list[epoch_now][port][k + 1]].gap;
+      end
+      while (rx_position[port] < gate_position) begin
+        @(negedge clk);
+      end
+      while (ring_lock) begin
+        @(negedge ring_clk);
+      end
+      @(negedge clk);
+
+      // the first ring edge far enough ahead that is not within 50 ps of a core edge
+      ring_edge = ring_rise_ns;
+      while (ring_edge < $realtime + 8.0 || ring_edge < $realtime + real'(r.offset + lead + 3) * clock_period_ns) begin
+        ring_edge += RING_PERIOD_NS;
+      end
+      forever begin
+        aim = ring_edge - real'(r.offset) * clock_period_ns;
+        remainder = aim - core_rise_ns - $floor((aim - core_rise_ns) / clock_period_ns) * clock_period_ns;
+        if (remainder > 0.05 && remainder < clock_period_ns - 0.05) begin
+          break;
+        end
+        ring_edge += RING_PERIOD_NS;
+      end
+      first_edge = aim - remainder - real'(lead) * clock_period_ns;
+
+      fork
+        begin
+          #(first_edge - clock_period_ns + 0.1 - $realtime);
+          token_done[r.gate] = 1'b1;
+        end
+        begin
+          #(ring_edge - 7.5 - $realtime);
+          install_write(r, kind);
+        end
+      join
+    end
+    if (kind != KIND_RESPONSE) begin
+      error($sformatf("install at node %0d index %0d: kind %0d", r.node, r.index, kind));
+    end
+    $display("INSTALL of index %0d taken at cycle %0d, %0d cycles after the first beat of frame %0d%s",
+             r.index, ring_accept_core, ring_accept_core - first_beat_time[segment], segment,
+             r.follow ? "" : $sformatf(" (aimed at %0d)", r.offset));
+  endtask
+
   task automatic install_thread(input int node, input int ep);
     for (int i = 0; i < install_total; i++) begin
-      if (installs[i].epoch == ep && installs[i].node == node && installs[i].after != 0) begin
+      if (installs[i].epoch == ep && installs[i].node == node && (installs[i].gate != 0 || installs[i].follow)) begin
+        timed_install(installs[i]);
+        token_done[installs[i].token] = 1'b1;
+      end else if (installs[i].epoch == ep && installs[i].node == node && installs[i].after != 0) begin
         while (!frame_accepted[installs[i].after - 1]) begin
           @(negedge clk);
         end
@@ -1500,6 +1619,106 @@ module rsc_tb;
     check_counters(1);
   endtask
 
+  // Ports 0 to 3 sweep every 1, 2, 3 and 5 cycles while each takes one eligible packet every 12
+  // cycles, which must never lower rx_tready.
+  task automatic run_rx_rate_sweep;
+    int sweep_values [4];
+    int count;
+    longint first;
+    longint last;
+    sweep_value = 16;
+    sweep_values = '{1, 2, 3, 5};
+    release_delay = '{100, 100};
+    release_spread = '{2900, 2900};
+    bring_up(0);
+    for (int p = 0; p < 4; p++) begin
+      write_sweep(p, sweep_values[p]);
+    end
+    ready_watch = 1'b1;
+    traffic_on = 1'b1;
+    drain();
+    ready_watch = 1'b0;
+    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
+    check_counters(0);
+
+    for (int p = 0; p < 4; p++) begin
+      count = list_size[0][p];
+      first = first_beat_time[port_list[0][p][0]];
+      last = first_beat_time[port_list[0][p][count - 1]];
+      $display("port %0d SWEEP %0d: %0d segments, one every %0.2f cycles, rx_tready low for %0d cycles",
+               p, sweep_values[p], count, real'(last - first) / real'(count - 1), ready_low[p]);
+      if (ready_low[p] != 0) begin
+        error($sformatf("port %0d with SWEEP %0d: rx_tready low for %0d cycles from cycle %0d, with one eligible packet every 12 cycles",
+                        p, sweep_values[p], ready_low[p], ready_low_first[p]));
+      end
+    end
+  endtask
+
+  // Every install is written while segments of the old flow arrive at its index. A segment whose
+  // first beat was taken before ring_in took the write must be decided against the old flow.
+  task automatic run_install_order;
+    int segment;
+    int early;
+    int joined;
+    sweep_value = 1;
+    release_delay = '{200, 200};
+    bring_up(0);
+    start_install_threads(0);
+    traffic_on = 1'b1;
+    drain();
+    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
+    check_counters(0);
+
+    early = 0;
+    joined = 0;
+    for (int i = 0; i < install_total; i++) begin
+      if (installs[i].gate != 0 || installs[i].follow) begin
+        segment = installs[i].after - 1;
+        if (first_beat_ns[segment] < install_taken_ns[i]) begin
+          early++;
+          joined += took_slot[segment];
+        end
+      end
+    end
+    $display("%0d segments arrived before their index's INSTALL write, %0d of them joined the old flow's batch", early, joined);
+    if (early < 20) begin
+      error($sformatf("only %0d segments arrived before their index's INSTALL write, the run needs 20", early));
+    end
+  endtask
+
+  // The case's order of each install among the frames at its index must follow the ring: a frame
+  // whose first beat came before ring_in took the write goes before it, and one that came after
+  // the response goes after it.
+  task automatic check_case_order;
+    int position;
+    int after_position;
+    int id;
+    int port;
+    for (int i = 0; i < install_total; i++) begin
+      if (install_taken_ns[i] == 0.0 || installs[i].register_write) begin
+        continue;
+      end
+      port = installs[i].node - 1;
+      after_position = -1;
+      for (position = 0; position < list_size[installs[i].epoch][port]; position++) begin
+        if (port_list[installs[i].epoch][port][position] == installs[i].after - 1) begin
+          after_position = position;
+        end
+      end
+      for (position = 0; position < list_size[installs[i].epoch][port]; position++) begin
+        id = port_list[installs[i].epoch][port][position];
+        if (!frames[id].quic || frames[id].flow != installs[i].index || first_beat_time[id] == 0) begin
+          continue;
+        end
+        if ((first_beat_ns[id] < install_taken_ns[i] && position > after_position)
+            || (first_beat_ns[id] > install_answered_ns[i] && position <= after_position)) begin
+          error($sformatf("test case orders frame %0d %s the install at index %0d of port %0d, against its arrival",
+                          id, position > after_position ? "after" : "before", installs[i].index, port));
+        end
+      end
+    end
+  endtask
+
   // run selection
   string test;
 
@@ -1510,6 +1729,7 @@ module rsc_tb;
     test_mode = 1'b0;
     scan_in = '0;
     init_state();
+    void'($value$plusargs("period_ns=%f", clock_period_ns));
     reset_age = 0;
     since_release = 0;
     rx_stall_cycles = 0;
@@ -1517,11 +1737,19 @@ module rsc_tb;
     stall_armed = 1'b0;
     ever_reset = 1'b0;
     queued_at_end = '{-1, -1};
+    ready_watch = 1'b0;
+    ready_low = '{0, 0, 0, 0};
+    ready_low_first = '{0, 0, 0, 0};
+    core_rise_ns = 0.0;
     last_progress = 0;
     watchdog_limit = 400000;
     ring_cycle = 0;
     ring_reset_age = 0;
     ring_accept_cycle = 0;
+    ring_accept_core = 0;
+    ring_accept_ns = 0.0;
+    ring_answer_ns = 0.0;
+    ring_rise_ns = 0.0;
     ring_lock = 1'b0;
     ring_waiting = 1'b0;
     ring_accepted = 1'b0;
@@ -1529,12 +1757,18 @@ module rsc_tb;
     ring_dropped = 1'b0;
     ring_now = 1'b0;
     accept_token = 0;
+    install_writing = -1;
     enabled_early = 2'b00;
     ring_response = '0;
     for (int n = 0; n <= 4; n++) begin
       for (int i = 0; i < 6; i++) begin
         stage_cache[n][i] = '0;
       end
+    end
+    for (int i = 0; i < MAX_INSTALLS; i++) begin
+      install_taken_ns[i] = 0.0;
+      install_answered_ns[i] = 0.0;
+      install_taken_cycle[i] = 0;
     end
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -1555,8 +1789,11 @@ module rsc_tb;
       "ctx_collide": run_ctx_collide();
       "error_reuse": run_error_reuse();
       "pop_splice": run_pop_splice();
+      "rx_rate_sweep": run_rx_rate_sweep();
+      "install_order": run_install_order();
       default: error($sformatf("unknown test %s", test));
     endcase
+    check_case_order();
     $display("checked %0d frames on the host-write streams and %0d completions",
              out_frames[0] + out_frames[1] + out_frames[2] + out_frames[3], completions[0] + completions[1]);
     $display("FIGURE cycles %0d", cycle);

@@ -83,7 +83,7 @@ module rsc_tb_host (
       if (f.outcome != 0 && f.may_pass) begin
         // a one-segment batch that found no slot or no room for its link event
         slot_misses[p]++;
-      end else if (f.outcome != 0) begin
+      end else if (f.outcome != 0 && !install_order_fault(p, id, 1'b0, name)) begin
         error($sformatf("%s: expected %s, got pass", name, f.outcome == 1 ? "open" : "join"));
       end
       if (slot != 0 || prev != 0) begin
@@ -95,7 +95,9 @@ module rsc_tb_host (
       return;
     end
     if (f.outcome == 0) begin
-      error($sformatf("%s: expected pass, got slot %0d prev %0d", name, slot, prev));
+      if (!install_order_fault(p, id, 1'b1, name)) begin
+        error($sformatf("%s: expected pass, got slot %0d prev %0d", name, slot, prev));
+      end
       return;
     end
     slot_owned : assert (!slot_used[pair][slot]) else begin
@@ -289,6 +291,7 @@ module rsc_tb_host (
     Batch older;
     Release r;
     string name;
+    int place;
     p = int'(c[1:0]);
     newest = int'(c[20:10]);
     reason = int'(c[49:47]);
@@ -329,7 +332,7 @@ module rsc_tb_host (
     end else if (reason != b.expect_reason) begin
       error($sformatf("%s: reason %0d, expected %0d", name, reason, b.expect_reason));
     end
-    if (b.count != b.expect_count) begin
+    if (b.count != b.expect_count && !(reason == REASON_INSTALL && install_close_fault(b, name))) begin
       error($sformatf("%s: %0d segments, expected %0d", name, b.count, b.expect_count));
     end
     // Three to four sweeps after the last segment. Each packet or error close of the port can hold a
@@ -391,7 +394,14 @@ module rsc_tb_host (
     end else begin
       // a quantum above 1 gathers the releases into bursts
       r.due = (cycle + release_delay[pair] + release_quantum[pair] - 1) / release_quantum[pair] * release_quantum[pair];
-      pending[pair].push_back(r);
+      if (release_spread[pair] > 0) begin
+        r.due += $urandom_range(release_spread[pair]);
+      end
+      place = pending[pair].size();
+      while (place > 0 && pending[pair][place - 1].due > r.due) begin
+        place--;
+      end
+      pending[pair].insert(place, r);
     end
   endfunction
 

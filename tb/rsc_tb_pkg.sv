@@ -9,6 +9,7 @@ package rsc_tb_pkg;
   localparam int REASON_MISMATCH = 0;
   localparam int REASON_FULL = 1;
   localparam int REASON_AGED = 2;
+  localparam int REASON_INSTALL = 3;
   localparam int REASON_NO_SLOT = 5;
   localparam int REASON_OPEN = 7;
   localparam int SWEEP_VISITS = 256;
@@ -71,6 +72,10 @@ package rsc_tb_pkg;
     bit register_write;
     bit probe;
     bit early;
+    int offset;
+    int gate;
+    bit follow;
+    int number;
   } install_t;
 
   frame_t frames [MAX_FRAMES];
@@ -94,12 +99,18 @@ package rsc_tb_pkg;
   int errors;
   bit verbose;
   bit age_bound_check;
+  real clock_period_ns;
 
   // receive side
   longint first_beat_time [MAX_FRAMES];
   longint ops_before [MAX_FRAMES];
   longint ops_seen [4];
   longint last_beat_time [MAX_FRAMES];
+  real first_beat_ns [MAX_FRAMES];
+  // when ring_in took each INSTALL write and when it was answered, 0 if it was not written
+  real install_taken_ns [MAX_INSTALLS];
+  real install_answered_ns [MAX_INSTALLS];
+  longint install_taken_cycle [MAX_INSTALLS];
   bit frame_accepted [MAX_FRAMES];
   bit rx_mid_frame [4];
   int rx_position [4];
@@ -112,6 +123,7 @@ package rsc_tb_pkg;
   bit release_hold [2];
   int release_delay [2];
   int release_quantum [2];
+  int release_spread [2];
   bit out_in_frame [4];
   int out_id [4];
   int out_beat [4];
@@ -269,6 +281,9 @@ package rsc_tb_pkg;
     r.register_write = w[231];
     r.probe = w[232];
     r.early = w[233];
+    r.offset = int'(w[238:234]);
+    r.gate = int'(w[246:239]);
+    r.follow = w[247];
     return r;
   endfunction
 
@@ -318,6 +333,7 @@ package rsc_tb_pkg;
     install_total = 0;
     while (install_total < MAX_INSTALLS && install_mem[install_total][0] === 1'b1) begin
       installs[install_total] = unpack_install(install_mem[install_total]);
+      installs[install_total].number = install_total;
       install_total++;
     end
     if (frame_total == 0) begin
@@ -332,6 +348,86 @@ package rsc_tb_pkg;
         error($sformatf("frame %0d builds differently from the case file", id));
       end
     end
+  endfunction
+
+  function automatic logic [63:0] frame_cid(int id);
+    logic [63:0] cid;
+    for (int i = 0; i < 8; i++) begin
+      cid[8 * i +: 8] = frame_byte(id, frames[id].u + 1 + i);
+    end
+    return cid;
+  endfunction
+
+  // An outcome that differs from the model at an index that an install changed during traffic is
+  // reported as an ordering fault when the frame was decided on the wrong side of that install.
+  function automatic bit install_order_fault(int port, int id, bit took, string name);
+    frame_t f;
+    logic [63:0] cid;
+    int next_install;
+    int last_install;
+    bit same_flow;
+    string outcome;
+    f = frames[id];
+    if (!f.quic || first_beat_time[id] == 0) begin
+      return 1'b0;
+    end
+    cid = frame_cid(id);
+    next_install = -1;
+    last_install = -1;
+    for (int i = 0; i < install_total; i++) begin
+      if (installs[i].node == port + 1 && installs[i].index == f.flow && installs[i].epoch == f.epoch
+          && installs[i].after != 0 && !installs[i].register_write && install_taken_ns[i] != 0.0) begin
+        if (next_install < 0 && first_beat_ns[id] < install_taken_ns[i]) begin
+          next_install = i;
+        end
+        if (install_answered_ns[i] < first_beat_ns[id]) begin
+          last_install = i;
+        end
+      end
+    end
+    outcome = took ? "expected pass, got a slot" : $sformatf("expected %s, got pass", f.outcome == 1 ? "open" : "join");
+    if (next_install >= 0) begin
+      same_flow = !installs[next_install].remove && installs[next_install].cid == cid;
+      if (took == same_flow) begin
+        error($sformatf("%s: decided against the new flow of index %0d, though its first beat was taken %0d cycles before ring_in took the INSTALL write (cycle %0d); %s",
+                        name, f.flow, install_taken_cycle[next_install] - first_beat_time[id], install_taken_cycle[next_install], outcome));
+        return 1'b1;
+      end
+    end else if (last_install >= 0) begin
+      same_flow = !installs[last_install].remove && installs[last_install].cid == cid;
+      if (took != same_flow) begin
+        error($sformatf("%s: decided against the old flow of index %0d, though the INSTALL write taken at cycle %0d was answered before its first beat (cycle %0d); %s",
+                        name, f.flow, install_taken_cycle[last_install], first_beat_time[id], outcome));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // An install close short of segments names a segment of the batch that arrived before the
+  // INSTALL write and was not decided against the old flow.
+  function automatic bit install_close_fault(Batch b, string name);
+    int last;
+    last = -1;
+    for (int i = 0; i < install_total; i++) begin
+      if (installs[i].node == b.port + 1 && installs[i].index == b.flow && installs[i].after != 0
+          && !installs[i].register_write && install_taken_ns[i] != 0.0) begin
+        last = i;
+      end
+    end
+    if (last < 0) begin
+      return 1'b0;
+    end
+    for (int id = b.opener; id < frame_total; id++) begin
+      if (frames[id].batch_id == b.opener && frames[id].outcome == 2 && frames[id].epoch == installs[last].epoch
+          && frames[id].port == b.port && !took_slot[id] && first_beat_time[id] != 0
+          && first_beat_ns[id] < install_taken_ns[last]) begin
+        error($sformatf("%s: install close with %0d segments, expected %0d; frame %0d, whose first beat was taken %0d cycles before ring_in took the INSTALL write (cycle %0d), was decided against the new flow",
+                        name, b.count, b.expect_count, id, install_taken_cycle[last] - first_beat_time[id], install_taken_cycle[last]));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // visits come at most every SWEEP cycles and never in consecutive cycles
@@ -370,6 +466,7 @@ package rsc_tb_pkg;
     errors = 0;
     verbose = $test$plusargs("verbose");
     age_bound_check = 1'b0;
+    clock_period_ns = 0.943;
     passed_eligible = 0;
     for (int i = 0; i < 256; i++) begin
       token_done[i] = 1'b0;
@@ -378,6 +475,7 @@ package rsc_tb_pkg;
       first_beat_time[i] = 0;
       ops_before[i] = 0;
       last_beat_time[i] = 0;
+      first_beat_ns[i] = 0.0;
       frame_accepted[i] = 1'b0;
       took_slot[i] = 1'b0;
     end
@@ -394,6 +492,7 @@ package rsc_tb_pkg;
       release_hold[q] = 1'b0;
       release_delay[q] = 100;
       release_quantum[q] = 1;
+      release_spread[q] = 0;
       send_stale[q] = 1'b0;
       stale_left[q] = 0;
       held[q].delete();

@@ -23,6 +23,7 @@ module rsc_tb_rx (
   bit stray;
   bit stray_pending;
   bit fired;
+  real fired_ns;
 
   initial begin
     tvalid = 1'b0;
@@ -41,6 +42,7 @@ module rsc_tb_rx (
 
   always @(posedge clk) begin
     fired = tvalid && tready;
+    fired_ns = $realtime;
   end
 
   // one beat a cycle, each held until taken
@@ -52,6 +54,7 @@ module rsc_tb_rx (
       end else begin
         if (beat == 0) begin
           first_beat_time[id] = cycle;
+          first_beat_ns[id] = fired_ns;
           ops_before[id] = ops_seen[port];
           // a bad batched frame adds its error close
           if (frames[id].quic) begin
