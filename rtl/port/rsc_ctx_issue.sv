@@ -1,11 +1,11 @@
 // Issue stage of the context pipeline: clear walk, lookup and op arbiter.
 // After reset we write zero into every context word, then take at most one op every
 // other cycle, in the order install, error close, packet header, sweeper visit. An install
-// waits until every frame that arrived before the ring node handed it over has issued, and a
-// sweeper visit waits while a header is in the issue register. A header waits there while we
-// read its connection ID and key, and issues in a cycle whose lookup data belongs to it. Ops
-// that may close a batch reserve an op-close entry, and the last entry is left to the error
-// close.
+// waits until every frame that arrived before the ring node handed it over has issued, and
+// the frames that arrived later wait for the install. A sweeper visit waits while a header is
+// in the issue register. A header waits there while we read its connection ID and key, and
+// issues in a cycle whose lookup data belongs to it. Ops that may close a batch reserve an
+// op-close entry, and the last entry is left to the error close.
 module rsc_ctx_issue (
   input  logic         clk,
   input  logic         rst_n,
@@ -126,6 +126,7 @@ module rsc_ctx_issue (
   logic [5:0]   inst_barrier;
   logic [5:0]   inst_ahead;
   logic         inst_older;
+  logic         inst_due;
 
   // clear walk
   always_ff @(posedge clk) begin
@@ -151,9 +152,10 @@ module rsc_ctx_issue (
   assign reserve_ok = (opc_reserved < 5'(OPC_DEPTH - 1));
   assign error_reserve_ok = (opc_reserved != 5'(OPC_DEPTH));
   assign can_issue = !clearing && !issued_last;
-  assign install_go = can_issue && inst_valid && !inst_older && reserve_ok;
+  assign inst_due = inst_valid && !inst_older;
+  assign install_go = can_issue && inst_due && reserve_ok;
   assign error_go = can_issue && err_valid && error_reserve_ok && !install_go;
-  assign header_go = can_issue && head_valid && lookup_fresh && (!head_eligible || mask_accept) && !install_go && !error_go;
+  assign header_go = can_issue && head_valid && lookup_fresh && (!head_eligible || mask_accept) && !inst_due && !error_go;
   assign sweep_go = can_issue && sweep_pending && reserve_ok && !head_valid && !install_go && !error_go;
 
   assign inst_ready = install_go;
