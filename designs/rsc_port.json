@@ -64,9 +64,7 @@
       "+test=sleep",
       "+test=ctx_collide",
       "+test=error_reuse",
-      "+test=pop_splice",
-      "+test=rx_rate_sweep",
-      "+test=install_order"
+      "+test=pop_splice"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,7 +17,7 @@
     "seconds": 12,
     "plusargs": ["+test=workload", "+test=errors", "+test=install", "+test=core_reset", "+test=ring_reset",
                  "+test=sweeper", "+test=stalls", "+test=slots", "+test=sleep", "+test=ctx_collide",
-                 "+test=error_reuse", "+test=pop_splice", "+test=rx_rate_sweep", "+test=install_order"]
+                 "+test=error_reuse", "+test=pop_splice"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rsc_model.py",

@@ -113,7 +113,9 @@ header issued later reads the new flow and one issued earlier has already read
 the old one. In the cycle the ring node hands an install over, the issue stage
 notes the frame queue's write pointer, and the install waits until the oldest
 frame whose header has not issued lies at or above it. Every frame that arrived
-before the hand-over is then decided first, against the old flow. This is how
+before the hand-over is then decided first, against the old flow. From then on
+headers wait for the install, also while it waits for an op-close entry, so
+every frame that arrived later is decided against the new flow. This is how
 the interface's rule that an install is ordered when it is taken from the ring
 node is met. The connection ID compare is made at issue and travels with the
 op.
@@ -849,6 +851,9 @@ Run                 What it covers
                     their frame length, passing jumbo frames longer than 64 beats, and
                     every row of the decision table.
 ``install``         Flow installs and removals during traffic and over open batches.
+                    Then, at ``SWEEP`` 1 on port 0, 39 installs over an open batch
+                    written 0 to 12 cycles after the first beat of one of its
+                    flow's segments, each of which must join the old batch.
 ``sweeper``         Sweeper visits colliding with packets of the same flow, and batches
                     aged out at the fastest sweep.
 ``stalls``          Host-write stalls while same-flow packets arrive, then a stalled
@@ -869,7 +874,9 @@ Run                 What it covers
                     packet of an installed flow right after a sweeper visit or a
                     minimum-size QUIC frame of another flow, and same-flow packets in
                     consecutive decision slots, with ``SWEEP`` at 1 on ports 0 and 1
-                    and at 3 on ports 2 and 3.
+                    and at 3 on ports 2 and 3. Then ``SWEEP`` 1, 2, 3 and 5 on ports
+                    0 to 3, each taking 1,500 256-byte segments of 16 flows at one
+                    per 12 cycles, with ``rx_tready`` never low.
 ``pop_splice``      Releases arriving in the cycle after a pop has read the head, with a
                     nearly empty free list, and release bursts that wait behind link
                     events while both ports of a pair open one-segment batches.

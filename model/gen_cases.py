@@ -702,8 +702,69 @@ def install():
         item.early = True
         segment = _queued_segment(s, new, stranger, INSTALL_QUEUE, gap, wait_token=item.token)
         segment.may_pass = True
+    _install_order(s)
     _interleave_keep_installs(s)
     s.write()
+
+
+# The install run ends with port 0 alone and SWEEP at 1, where each attempt writes INSTALL for a
+# flow's index right after the first beat of one of its segments. The aimed attempts hold the
+# segment back so that the ring takes the write 0 to 12 cycles after its first beat. The others
+# leave the traffic alone and write at the first ring edge after the first beat: in the steady ones
+# the segment is the 13th of one every 12 cycles, in the queued ones it follows eligible packets of
+# a flow that is not installed, back to back, so that its header waits for the mask unit. Token
+# ORDER_TOKEN starts the phase, and the attempts take the tokens above it.
+ORDER_TOKEN = 64
+ORDER_OFFSETS = range(13)
+ORDER_STEADY = 12
+ORDER_QUEUE = 26
+ORDER_FILL = 16
+
+
+def _install_order(s):
+    assert s.tokens < ORDER_TOKEN
+    s.tokens = ORDER_TOKEN
+    opening = len(s.items)
+    filler = s.new_flow(0)
+    stranger = s.new_flow(0)
+    s.install(filler)
+    # one key for every old flow and one for every new flow, so that staging a flow takes one write
+    old_key = s.key_base[0]
+    new_key = bytes(x ^ 0x3C for x in old_key)
+    for kind in ("aimed", "steady", "queued"):
+        for offset in ORDER_OFFSETS:
+            old = s.new_flow(0)
+            old.key = old_key
+            s.install(old)
+            new = Flow(0, s.twin_cid(old.cid), new_key)
+            new.pn = old.pn + 1000
+            gate = 0
+            if kind == "aimed":
+                s.tokens += 1
+                gate = s.tokens
+            if kind == "queued":
+                s.quic(old, 256, gap=4)
+                s.quic(old, 256, gap=4)
+                for _ in range(ORDER_QUEUE):
+                    s.quic(stranger, 256, advance=False)
+                segment = s.quic(old, 256)
+            else:
+                for _ in range(ORDER_STEADY):
+                    s.quic(old, 256, gap=4)
+                segment = s.quic(old, 256, gap=0 if gate else 4, wait_token=gate)
+            item = s.install(new, after=segment)
+            item.gate = gate
+            item.offset = offset if gate else 0
+            item.follow = not gate
+            # frames of other indices while the write travels, then both flows once it is answered
+            for _ in range(ORDER_FILL):
+                s.quic(filler, 256, gap=4)
+            s.quic(old, 256, gap=4, wait_token=item.token)
+            s.quic(new, 256, gap=4)
+            s.quic(new, 256, gap=4)
+    assert s.tokens < 256
+    first = next(it[1] for it in s.items[opening:] if it[0] == "frame")
+    first.wait_token = ORDER_TOKEN
 
 
 def _interleave_keep_installs(s):
@@ -1013,6 +1074,14 @@ def sleep():
     _interleave_keep_epochs(s)
     s.write()
 
+
+# In the last phase of ctx_collide each port's 16 flows take in-order 256-byte segments in turn,
+# 8 beats and then 4 idle cycles, so one eligible packet every 12 cycles, while ports 0 to 3 sweep
+# every 1, 2, 3 and 5 cycles.
+RATE_SEGMENTS = 1500
+RATE_FLOWS = 16
+
+
 def ctx_collide():
     s = Scenario("ctx_collide", 20)
     flows = [[s.new_flow(p) for _ in range(8)] for p in range(4)]
@@ -1092,6 +1161,15 @@ def ctx_collide():
         # the batches left open age while packets of flows that are not installed take decision slots
         for _ in range(300):
             small(rng.choice(strangers[p]), gap=rng.randrange(30))
+    # once they have aged, each port's own flows take in-order segments in turn
+    steady = [[s.new_flow(p) for _ in range(RATE_FLOWS)] for p in range(4)]
+    for p in range(4):
+        for f in steady[p]:
+            s.install(f)
+    for k in range(RATE_SEGMENTS):
+        for p in range(4):
+            s.quic(steady[p][k % RATE_FLOWS], 256, gap=4, wait_token=1 if k == 0 else 0)
+    s.tokens = 1
     _interleave(s)
     s.write()
 
@@ -1181,78 +1259,6 @@ def pop_splice():
     s.write()
 
 
-# Each port's 16 flows take in-order 256-byte segments in turn, 8 beats and then 4 idle cycles, so
-# one eligible packet every 12 cycles, with SWEEP at 1, 2, 3 and 5 on ports 0 to 3.
-RATE_SEGMENTS = 1500
-RATE_FLOWS = 16
-
-
-def rx_rate_sweep():
-    s = Scenario("rx_rate_sweep", 23)
-    flows = [[s.new_flow(p) for _ in range(RATE_FLOWS)] for p in range(4)]
-    for p in range(4):
-        for f in flows[p]:
-            s.install(f)
-    for k in range(RATE_SEGMENTS):
-        for p in range(4):
-            s.quic(flows[p][k % RATE_FLOWS], 256, gap=4)
-    s.write()
-
-
-# Attempts at an INSTALL write of a flow's index right after the first beat of one of its
-# segments. The aimed attempts hold the segment back so that the ring takes the write 0 to 12
-# cycles after its first beat. The others leave the traffic alone and write at the first ring edge
-# after the first beat: in the steady ones the segment is the 13th of one every 12 cycles, in the
-# queued ones it follows eligible packets of a flow that is not installed, back to back, so that
-# its header waits for the mask unit.
-ORDER_OFFSETS = range(13)
-ORDER_STEADY = 12
-ORDER_QUEUE = 26
-ORDER_FILL = 16
-
-
-def install_order():
-    s = Scenario("install_order", 24)
-    filler = s.new_flow(0)
-    stranger = s.new_flow(0)
-    s.install(filler)
-    # one key for every old flow and one for every new flow, so that staging a flow takes one write
-    old_key = s.key_base[0]
-    new_key = bytes(x ^ 0x3C for x in old_key)
-    for kind in ("aimed", "steady", "queued"):
-        for offset in ORDER_OFFSETS:
-            old = s.new_flow(0)
-            old.key = old_key
-            s.install(old)
-            new = Flow(0, s.twin_cid(old.cid), new_key)
-            new.pn = old.pn + 1000
-            gate = 0
-            if kind == "aimed":
-                s.tokens += 1
-                gate = s.tokens
-            if kind == "queued":
-                s.quic(old, 256, gap=4)
-                s.quic(old, 256, gap=4)
-                for _ in range(ORDER_QUEUE):
-                    s.quic(stranger, 256, advance=False)
-                segment = s.quic(old, 256)
-            else:
-                for _ in range(ORDER_STEADY):
-                    s.quic(old, 256, gap=4)
-                segment = s.quic(old, 256, gap=0 if gate else 4, wait_token=gate)
-            item = s.install(new, after=segment)
-            item.gate = gate
-            item.offset = offset if gate else 0
-            item.follow = not gate
-            # frames of other indices while the write travels, then both flows once it is answered
-            for _ in range(ORDER_FILL):
-                s.quic(filler, 256, gap=4)
-            s.quic(old, 256, gap=4, wait_token=item.token)
-            s.quic(new, 256, gap=4)
-            s.quic(new, 256, gap=4)
-    s.write()
-
-
 SCENARIOS = {
     "workload": workload,
     "errors": errors,
@@ -1266,8 +1272,6 @@ SCENARIOS = {
     "ctx_collide": ctx_collide,
     "error_reuse": error_reuse,
     "pop_splice": pop_splice,
-    "rx_rate_sweep": rx_rate_sweep,
-    "install_order": install_order,
 }
 
 

@@ -863,13 +863,40 @@ module rsc_tb;
   endtask
 
   task automatic run_install;
+    int segment;
+    int early;
+    int joined;
     sweep_value = 16;
     release_delay = '{200, 300};
     bring_up(0);
     start_install_threads(0);
     traffic_on = 1'b1;
+    wait_phase(64);
+
+    // Port 0 alone at SWEEP 1, with every install written while segments of the old flow arrive
+    // at its index. A segment whose first beat was taken before ring_in took the write must be
+    // decided against the old flow.
+    write_sweep(0, 1);
+    token_done[64] = 1'b1;
     drain();
+    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
     check_counters(0);
+
+    early = 0;
+    joined = 0;
+    for (int i = 0; i < install_total; i++) begin
+      if (installs[i].gate != 0 || installs[i].follow) begin
+        segment = installs[i].after - 1;
+        if (first_beat_ns[segment] < install_taken_ns[i]) begin
+          early++;
+          joined += took_slot[segment];
+        end
+      end
+    end
+    $display("%0d segments arrived before their index's INSTALL write, %0d of them joined the old flow's batch", early, joined);
+    if (early < 20) begin
+      error($sformatf("only %0d segments arrived before their index's INSTALL write, the run needs 20", early));
+    end
   endtask
 
   task automatic run_core_reset;
@@ -1397,6 +1424,11 @@ module rsc_tb;
 
   // Ports 2 and 3 sweep every third cycle, so ops that delay a visit move it to either phase.
   task automatic run_ctx_collide;
+    int sweep_values [4];
+    int start [4];
+    int count;
+    longint first;
+    longint last;
     sweep_value = 1;
     age_bound_check = 1'b1;
     release_delay = '{120, 60};
@@ -1404,9 +1436,36 @@ module rsc_tb;
     write_sweep(2, 3);
     write_sweep(3, 3);
     traffic_on = 1'b1;
+    wait_phase(1);
+    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
+
+    // Ports 0 to 3 sweep every 1, 2, 3 and 5 cycles while each takes one eligible packet every 12
+    // cycles, which must never lower rx_tready.
+    sweep_values = '{1, 2, 3, 5};
+    release_delay = '{100, 100};
+    release_spread = '{2900, 2900};
+    for (int p = 0; p < 4; p++) begin
+      write_sweep(p, sweep_values[p]);
+      start[p] = first_waiting(p, 1);
+    end
+    ready_watch = 1'b1;
+    token_done[1] = 1'b1;
     drain();
+    ready_watch = 1'b0;
     wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
     check_counters(0);
+
+    for (int p = 0; p < 4; p++) begin
+      count = list_size[0][p] - start[p];
+      first = first_beat_time[port_list[0][p][start[p]]];
+      last = first_beat_time[port_list[0][p][list_size[0][p] - 1]];
+      $display("port %0d SWEEP %0d: %0d segments, one every %0.2f cycles, rx_tready low for %0d cycles",
+               p, sweep_values[p], count, real'(last - first) / real'(count - 1), ready_low[p]);
+      if (ready_low[p] != 0) begin
+        error($sformatf("port %0d with SWEEP %0d: rx_tready low for %0d cycles from cycle %0d, with one eligible packet every 12 cycles",
+                        p, sweep_values[p], ready_low[p], ready_low_first[p]));
+      end
+    end
   endtask
 
   task automatic run_error_reuse;
@@ -1619,73 +1678,6 @@ module rsc_tb;
     check_counters(1);
   endtask
 
-  // Ports 0 to 3 sweep every 1, 2, 3 and 5 cycles while each takes one eligible packet every 12
-  // cycles, which must never lower rx_tready.
-  task automatic run_rx_rate_sweep;
-    int sweep_values [4];
-    int count;
-    longint first;
-    longint last;
-    sweep_value = 16;
-    sweep_values = '{1, 2, 3, 5};
-    release_delay = '{100, 100};
-    release_spread = '{2900, 2900};
-    bring_up(0);
-    for (int p = 0; p < 4; p++) begin
-      write_sweep(p, sweep_values[p]);
-    end
-    ready_watch = 1'b1;
-    traffic_on = 1'b1;
-    drain();
-    ready_watch = 1'b0;
-    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
-    check_counters(0);
-
-    for (int p = 0; p < 4; p++) begin
-      count = list_size[0][p];
-      first = first_beat_time[port_list[0][p][0]];
-      last = first_beat_time[port_list[0][p][count - 1]];
-      $display("port %0d SWEEP %0d: %0d segments, one every %0.2f cycles, rx_tready low for %0d cycles",
-               p, sweep_values[p], count, real'(last - first) / real'(count - 1), ready_low[p]);
-      if (ready_low[p] != 0) begin
-        error($sformatf("port %0d with SWEEP %0d: rx_tready low for %0d cycles from cycle %0d, with one eligible packet every 12 cycles",
-                        p, sweep_values[p], ready_low[p], ready_low_first[p]));
-      end
-    end
-  endtask
-
-  // Every install is written while segments of the old flow arrive at its index. A segment whose
-  // first beat was taken before ring_in took the write must be decided against the old flow.
-  task automatic run_install_order;
-    int segment;
-    int early;
-    int joined;
-    sweep_value = 1;
-    release_delay = '{200, 200};
-    bring_up(0);
-    start_install_threads(0);
-    traffic_on = 1'b1;
-    drain();
-    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
-    check_counters(0);
-
-    early = 0;
-    joined = 0;
-    for (int i = 0; i < install_total; i++) begin
-      if (installs[i].gate != 0 || installs[i].follow) begin
-        segment = installs[i].after - 1;
-        if (first_beat_ns[segment] < install_taken_ns[i]) begin
-          early++;
-          joined += took_slot[segment];
-        end
-      end
-    end
-    $display("%0d segments arrived before their index's INSTALL write, %0d of them joined the old flow's batch", early, joined);
-    if (early < 20) begin
-      error($sformatf("only %0d segments arrived before their index's INSTALL write, the run needs 20", early));
-    end
-  endtask
-
   // The case's order of each install among the frames at its index must follow the ring: a frame
   // whose first beat came before ring_in took the write goes before it, and one that came after
   // the response goes after it.
@@ -1789,8 +1781,6 @@ module rsc_tb;
       "ctx_collide": run_ctx_collide();
       "error_reuse": run_error_reuse();
       "pop_splice": run_pop_splice();
-      "rx_rate_sweep": run_rx_rate_sweep();
-      "install_order": run_install_order();
       default: error($sformatf("unknown test %s", test));
     endcase
     check_case_order();
