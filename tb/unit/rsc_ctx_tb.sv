@@ -44,6 +44,9 @@ module rsc_ctx_tb #(
   logic [63:0]  opc_data;
   logic [5:0]   opc_fq_ptr;
   logic [5:0]   fq_wr_ptr;
+  logic [5:0]   fq_rd_ptr;
+  logic         pend_valid;
+  logic [4:0]   pend_tag;
   logic         inst_valid;
   logic         inst_ready;
   logic [7:0]   inst_flow;
@@ -97,6 +100,9 @@ module rsc_ctx_tb #(
     .opc_data(opc_data),
     .opc_fq_ptr(opc_fq_ptr),
     .fq_wr_ptr(fq_wr_ptr),
+    .fq_rd_ptr(fq_rd_ptr),
+    .pend_valid(pend_valid),
+    .pend_tag(pend_tag),
     .inst_valid(inst_valid),
     .inst_ready(inst_ready),
     .inst_flow(inst_flow),
@@ -234,7 +240,8 @@ module rsc_ctx_tb #(
 
   always @(posedge clk) begin
     if (cycle > 400000) begin
-      $display("ERROR watchdog in phase %s: feed %0d, busy %0d, ops %0d", phase, feed_q.size(), busy, op_q.size());
+      $display("ERROR watchdog in phase %s: feed %0d, frames %0d to %0d, busy %0d, ops %0d", phase, feed_q.size(),
+               frames_out, frames_in, busy, op_q.size());
       $display("FAIL rsc_ctx_tb");
       $finish;
     end
@@ -257,35 +264,134 @@ module rsc_ctx_tb #(
     logic [10:0]  seglen;
   } header_t;
 
+  // receive port model
+  // Frames take frame queue entries in arrival order. A QUIC frame's header reaches the
+  // two-entry header queue once its first three beats are in and parsed, and any other frame
+  // is decided there. The head frame leaves once it is decided and its beats are out.
+  typedef struct {
+    int      number;
+    logic    quic;
+    int      beats;
+    int      parsed;
+    header_t header;
+  } frame_t;
+
   header_t feed_q [$];
+  frame_t  parse_q [$];
+  frame_t  header_q [$];
+  frame_t  issue_frame;
+  logic    issue_full;
   logic    hdr_took;
-  int      next_tag;
+  logic    header_issued;
+  int      frames_in;
+  int      frames_out;
+  int      arrive_wait;
+  int      leave_beats;
+  int      filler_percent;
+  int      egress_percent;
+  logic    frame_decided [64];
+  int      frame_beats [64];
   header_t tag_header [32];
+  int      cov_queue_full;
 
   // Inputs change a little after the clock edge, so the DUT never races the testbench
   always @(posedge clk) begin
     #0.1;
     if (!rst_n) begin
-      hdr_valid = 1'b0;
-    end else if (!hdr_valid || hdr_took) begin
-      if (feed_q.size() > 0) begin
-        header_t h;
-        h = feed_q.pop_front();
-        hdr_valid = 1'b1;
-        hdr_tag = 5'(next_tag);
-        hdr_eligible = h.eligible;
-        hdr_cid = h.cid;
-        hdr_sample = h.sample;
-        hdr_byte0 = h.byte0;
-        hdr_pn = h.pn;
-        hdr_seglen = h.seglen;
-        tag_header[next_tag] = h;
-        next_tag = (next_tag + 1) % 32;
-      end else begin
-        hdr_valid = 1'b0;
+      parse_q.delete();
+      header_q.delete();
+      issue_full = 1'b0;
+      frames_in = 0;
+      frames_out = 0;
+      arrive_wait = 0;
+      leave_beats = 0;
+    end else begin
+      // issue register
+      if (header_issued) begin
+        issue_full = 1'b0;
+      end
+      if (hdr_took) begin
+        issue_frame = header_q.pop_front();
+        issue_full = 1'b1;
+      end
+
+      // egress
+      if (frames_out != frames_in && frame_decided[frames_out % 64] && $urandom_range(99) < egress_percent) begin
+        leave_beats++;
+        if (leave_beats >= frame_beats[frames_out % 64]) begin
+          frames_out++;
+          leave_beats = 0;
+        end
+      end
+
+      // parser, one frame at a time in arrival order
+      if (parse_q.size() > 0 && cycle >= parse_q[0].parsed) begin
+        if (!parse_q[0].quic) begin
+          frame_decided[parse_q[0].number % 64] = 1'b1;
+          void'(parse_q.pop_front());
+        end else if (header_q.size() < 2) begin
+          header_q.push_back(parse_q.pop_front());
+        end
+      end
+
+      // arrivals, up to 32 frames queued
+      if (arrive_wait > 0) begin
+        arrive_wait--;
+      end else if (feed_q.size() > 0 && frames_in - frames_out < 32) begin
+        frame_t frame;
+        if ($urandom_range(99) < filler_percent) begin
+          frame.quic = 1'b0;
+          frame.beats = $urandom_range(3, 1);
+          frame.header = '0;
+        end else begin
+          frame.quic = 1'b1;
+          frame.beats = ($urandom_range(7) == 0) ? $urandom_range(40, 9) : $urandom_range(6, 3);
+          frame.header = feed_q.pop_front();
+          tag_header[frames_in % 32] = frame.header;
+        end
+        frame.number = frames_in;
+        frame.parsed = cycle + ((frame.beats < 3) ? frame.beats : 3) + 2;
+        frame_decided[frames_in % 64] = 1'b0;
+        frame_beats[frames_in % 64] = frame.beats;
+        parse_q.push_back(frame);
+        frames_in++;
+        arrive_wait = frame.beats - 1;
+      end
+      if (frames_in - frames_out == 32) begin
+        cov_queue_full++;
       end
     end
+
+    hdr_valid = header_q.size() > 0;
+    if (hdr_valid) begin
+      hdr_tag = 5'(header_q[0].number);
+      hdr_eligible = header_q[0].header.eligible;
+      hdr_cid = header_q[0].header.cid;
+      hdr_sample = header_q[0].header.sample;
+      hdr_byte0 = header_q[0].header.byte0;
+      hdr_pn = header_q[0].header.pn;
+      hdr_seglen = header_q[0].header.seglen;
+    end
+    pend_valid = (header_q.size() > 0) || (parse_q.size() > 0);
+    pend_tag = (header_q.size() > 0) ? 5'(header_q[0].number) : (parse_q.size() > 0) ? 5'(parse_q[0].number) : 5'd0;
+    fq_wr_ptr = 6'(frames_in);
+    fq_rd_ptr = 6'(frames_out);
   end
+
+  // Oldest frame whose header has not issued: the issue register, then the header queue and
+  // the parser, else the next frame to arrive
+  function automatic int oldest_undecided();
+    if (issue_full) begin
+      return issue_frame.number;
+    end
+    if (header_q.size() > 0) begin
+      return header_q[0].number;
+    end
+    if (parse_q.size() > 0) begin
+      return parse_q[0].number;
+    end
+    return frames_in;
+  endfunction
 
   // slot supply, link and op-close sinks
   logic        slot_supply_on;
@@ -308,7 +414,6 @@ module rsc_ctx_tb #(
     end
     evt_link_ready = ($urandom_range(99) < link_ready_percent);
     opc_ready = (cycle >= opc_hold_until) && ($urandom_range(99) < opc_ready_percent);
-    fq_wr_ptr = 6'($urandom_range(63));
   end
 
   // reference model
@@ -378,6 +483,16 @@ module rsc_ctx_tb #(
   int cov_latency_bad;
   int last_decision;
   int last_kind;
+  int last_issue;
+  logic install_waiting;
+  int install_barrier;
+  int cov_sweep_held;
+  int cov_install_held;
+  int cov_header_held;
+  int cov_ref_register;
+  int cov_ref_pending;
+  int cov_ref_write;
+  int cov_ref_wrap;
 
   function automatic logic [63:0] completion(input logic [7:0] index, input logic [10:0] newest,
                                              input logic [10:0] oldest, input logic [3:0] count,
@@ -554,8 +669,10 @@ module rsc_ctx_tb #(
   always @(negedge clk) begin
     hdr_took = hdr_valid && hdr_ready;
     slot_took = slot_valid && slot_ready;
+    header_issued = rst_n && u_dut.u_issue.header_go;
     if (!rst_n) begin
       err_done_due = 1'b0;
+      install_waiting = 1'b0;
     end else begin
       // err_done follows each error close decision by one cycle
       if (err_done !== err_done_due) begin
@@ -609,13 +726,30 @@ module rsc_ctx_tb #(
       // issue order
       if (u_dut.u_issue.op_valid) begin
         op_t op;
+        int  oldest;
+        oldest = oldest_undecided();
         op = '0;
         op.index = u_dut.u_issue.op_index;
-        op.fq_ptr = fq_wr_ptr;
+        op.fq_ptr = 6'(oldest);
         op.cycle = cycle;
+        if (!u_dut.u_issue.header_go) begin
+          if (issue_full) begin
+            cov_ref_register++;
+          end else if (oldest != frames_in) begin
+            cov_ref_pending++;
+          end else begin
+            cov_ref_write++;
+          end
+          if (oldest != frames_in && (oldest % 32) < (frames_out % 32)) begin
+            cov_ref_wrap++;
+          end
+        end
         if (u_dut.u_issue.header_go) begin
           op.kind = 3'(K_PACKET);
           op.tag = u_dut.u_issue.head_tag;
+          if (!issue_full || op.tag != 5'(issue_frame.number)) begin
+            fail($sformatf("header of tag %0d issued, expected frame %0d", op.tag, issue_frame.number));
+          end
           if (op.index != flow_hash(tag_header[op.tag].cid)) begin
             fail("header issued with a wrong index");
           end
@@ -637,6 +771,53 @@ module rsc_ctx_tb #(
       if (u_dut.u_issue.head_valid && u_dut.u_issue.lookup_fresh && u_dut.u_issue.head_eligible && !u_dut.mask_accept) begin
         cov_mask_wait++;
       end
+
+      // no sweeper visit while a header waits in the issue register
+      if (u_dut.u_issue.sweep_go && issue_full) begin
+        fail($sformatf("sweeper visit issued with the header of frame %0d waiting", issue_frame.number));
+      end
+      if (ready && u_dut.u_issue.sweep_pending && issue_full) begin
+        cov_sweep_held++;
+      end
+
+      // An install is ordered at its hand-over, the first cycle of inst_valid. Frames that
+      // arrived before then issue first, and once none is left it issues at the first chance.
+      if (!inst_valid) begin
+        install_waiting = 1'b0;
+      end else begin
+        int oldest;
+        if (!install_waiting) begin
+          install_waiting = 1'b1;
+          install_barrier = frames_in;
+        end
+        oldest = oldest_undecided();
+        if (header_issued && issue_frame.number >= install_barrier) begin
+          fail($sformatf("header of frame %0d issued ahead of an install handed over before it arrived (next frame %0d)",
+                         issue_frame.number, install_barrier));
+        end
+        if (inst_ready && oldest < install_barrier) begin
+          fail($sformatf("install issued with frame %0d undecided, which arrived before its hand-over (next frame %0d)",
+                         oldest, install_barrier));
+        end
+        if (!inst_ready && oldest >= install_barrier && ready && last_issue != cycle - 1 &&
+            u_dut.u_issue.opc_reserved < 5'd15) begin
+          fail($sformatf("install held with no earlier frame undecided (oldest %0d, hand-over at %0d)",
+                         oldest, install_barrier));
+        end
+        if (!inst_ready && oldest < install_barrier) begin
+          cov_install_held++;
+        end
+        if (!inst_ready && !header_issued && oldest >= install_barrier && issue_full && u_dut.u_issue.lookup_fresh &&
+            (!u_dut.u_issue.head_eligible || u_dut.mask_accept) && !err_valid && last_issue != cycle - 1) begin
+          cov_header_held++;
+        end
+        if (inst_ready) begin
+          install_waiting = 1'b0;
+        end
+      end
+      if (u_dut.u_issue.op_valid) begin
+        last_issue = cycle;
+      end
       if (u_dut.u_issue.opc_reserved == 5'd16) begin
         cov_reserve_full++;
       end
@@ -656,6 +837,7 @@ module rsc_ctx_tb #(
       if (dec_valid) begin
         dec_t d;
         dec_t got;
+        frame_decided[(frames_out + ((int'(dec_tag) - frames_out) & 31)) % 64] = 1'b1;
         got = {dec_tag, dec_batched, dec_slot, dec_prev, dec_flow, dec_oldest, dec_close_valid,
                dec_close_valid ? dec_close_data : 64'd0};
         if (exp_dec_q.size() == 0) begin
@@ -799,7 +981,8 @@ module rsc_ctx_tb #(
   task automatic settle(input int cycles = 40);
     do begin
       @(posedge clk);
-    end while (feed_q.size() > 0 || hdr_valid || inst_valid || err_valid || busy);
+    end while (feed_q.size() > 0 || parse_q.size() > 0 || hdr_valid || issue_full || frames_out != frames_in ||
+               inst_valid || err_valid || busy);
     repeat (cycles) @(posedge clk);
     #0.1;
   endtask
@@ -838,6 +1021,7 @@ module rsc_ctx_tb #(
     m_joined = 0;
     m_open = 0;
     last_decision = -10;
+    last_issue = -10;
     #0.1;
     rst_n = 1'b1;
   endtask
@@ -871,13 +1055,15 @@ module rsc_ctx_tb #(
 
     errors = 0;
     cycle = 0;
-    next_tag = 0;
+    filler_percent = 10;
+    egress_percent = 90;
     next_slot = 11'd0;
     slot_supply_on = 1'b1;
     link_ready_percent = 100;
     opc_ready_percent = 100;
     opc_hold_until = 0;
     last_decision = -10;
+    last_issue = -10;
     last_kind = -1;
     for (int i = 0; i < 256; i++) begin
       m_cid[i] = '0;
@@ -1007,6 +1193,33 @@ module rsc_ctx_tb #(
     send(7);
     settle();
 
+    phase = "install behind queued frames";
+    send(7);
+    settle();
+    for (int i = 0; i < 8; i++) begin
+      send(7);
+    end
+    wait (feed_q.size() == 0);
+    idle(2);
+    if (oldest_undecided() == frames_in) begin
+      fail("no frame left undecided at the install");
+    end
+    flow_cid[7] = colliding(flow_cid[7]);
+    flow_key[7] = random128();
+    install(flow_index[7], flow_cid[7], flow_key[7]);
+    send(7);
+    send(7);
+    settle();
+
+    phase = "sweeper visits behind waiting headers";
+    cfg_sweep = 16'd1;
+    for (int i = 0; i < 3 * FLOWS; i++) begin
+      send(i % FLOWS, ($urandom_range(3) != 0));
+    end
+    settle();
+    cfg_sweep = 16'd0;
+    settle();
+
     phase = "removal of an open flow";
     send(8);
     settle();
@@ -1075,6 +1288,55 @@ module rsc_ctx_tb #(
     wait (installs_done);
     settle();
 
+    // Fifteen op closes held back leave no entry for an install, so it is due but cannot issue.
+    // The frames that arrive after its hand-over must wait for it.
+    phase = "install due with the op-close entries reserved";
+    opc_hold_until = 1 << 30;
+    f = 0;
+    while (u_dut.u_issue.opc_reserved < 5'd15) begin
+      send(f);
+      wait (feed_q.size() == 0);
+      install(flow_index[f], flow_cid[f], flow_key[f]);
+      idle(LATENCY + 4);
+      f = (f + 1) % FLOWS;
+    end
+    f = 10;
+    for (int i = 0; i < 3; i++) begin
+      send(f);
+    end
+    wait (feed_q.size() == 0);
+    begin
+      int held_before;
+      int hand_over;
+      flow_cid[f] = colliding(flow_cid[f]);
+      flow_key[f] = random128();
+      held_before = cov_header_held;
+      fork
+        install(flow_index[f], flow_cid[f], flow_key[f]);
+      join_none
+      wait (inst_valid);
+      hand_over = cycle;
+      @(negedge clk);
+      for (int i = 0; i < 8; i++) begin
+        send((i % 2 == 0) ? f : (f + i) % FLOWS);
+      end
+      idle(300);
+      if (!inst_valid) begin
+        fail("install issued while fifteen op-close entries were reserved");
+      end
+      if (cov_header_held == held_before) begin
+        fail("no header waited for the due install");
+      end
+      opc_hold_until = cycle;
+      while (inst_valid && cycle - opc_hold_until < 200) begin
+        @(posedge clk);
+      end
+      if (inst_valid) begin
+        fail($sformatf("install handed over in cycle %0d not taken 200 cycles after op closes resumed", hand_over));
+      end
+    end
+    settle();
+
     phase = "sweeper ageing";
     for (int g = 0; g < FLOWS; g++) begin
       send(g);
@@ -1088,6 +1350,33 @@ module rsc_ctx_tb #(
     if (open_batches_nonzero || m_open != 0) begin
       fail("batches left open after the sweeper ran");
     end
+
+    // The visit waits behind a header, so we aim single packets at the sweeper's index to get
+    // a visit and a packet of one flow decided two cycles apart
+    phase = "sweeper visit beside a packet of its flow";
+    cfg_sweep = 16'd1;
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int eligible = 0; eligible < 2; eligible++) begin
+        int opened;
+        opened = cycle;
+        send(5);
+        wait (feed_q.size() == 0 && parse_q.size() == 0 && !hdr_valid && !issue_full);
+        idle(30);
+        // the sweeper stops while no batch is open
+        while (u_dut.u_issue.sweep_index != flow_index[5] - 8'(offset)) begin
+          if (!open_batches_nonzero && cycle - opened > 100) begin
+            opened = cycle;
+            send(5);
+          end
+          @(negedge clk);
+        end
+        send(5, 1'(eligible));
+        wait (feed_q.size() == 0 && parse_q.size() == 0 && !hdr_valid && !issue_full);
+        idle(30);
+      end
+    end
+    cfg_sweep = 16'd0;
+    settle();
 
     phase = "mixed traffic";
     cfg_sweep = 16'd1;
@@ -1196,6 +1485,11 @@ module rsc_ctx_tb #(
              cov_forward, cov_forward_packets, cov_forward_sweep_packet, cov_forward_install);
     $display("cycles waiting for the mask %0d, with op-close reservations full %0d, error closes on the last entry %0d",
              cov_mask_wait, cov_reserve_full, cov_error_last_entry);
+    $display("op close references: issue register %0d, header queue or parser %0d, write pointer %0d, tag below the read pointer's %0d",
+             cov_ref_register, cov_ref_pending, cov_ref_write, cov_ref_wrap);
+    $display("cycles with the frame queue full %0d, install held by earlier frames %0d, header held by a due install %0d",
+             cov_queue_full, cov_install_held, cov_header_held);
+    $display("sweeper visit held by a header %0d", cov_sweep_held);
     $display("issue to decision %0d cycles, cycles run %0d", LATENCY, cycle);
     if (clear_cycles < 256) begin
       fail("clear walk too short");
@@ -1204,7 +1498,9 @@ module rsc_ctx_tb #(
         cov_op_close[2] == 0 || cov_op_close[3] == 0 || cov_op_close[4] == 0 || cov_error_miss == 0 ||
         cov_pass_unknown == 0 || cov_pass_no_slot == 0 || cov_slot_empty == 0 || cov_link_full == 0 ||
         cov_forward_packets == 0 || cov_forward_sweep_packet == 0 || cov_forward_install == 0 ||
-        cov_mask_wait == 0 || cov_reserve_full == 0 || cov_error_last_entry == 0) begin
+        cov_mask_wait == 0 || cov_reserve_full == 0 || cov_error_last_entry == 0 || cov_ref_register == 0 ||
+        cov_ref_pending == 0 || cov_ref_write == 0 || cov_ref_wrap == 0 || cov_queue_full == 0 ||
+        cov_install_held == 0 || cov_header_held == 0 || cov_sweep_held == 0) begin
       fail("a case was not reached");
     end
     if (errors == 0) begin

@@ -25,7 +25,7 @@ endmodule
 VERILOG
 
 cd "$root"
-verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Irtl --top-module rsc_ctx_tb -GROUND_SLICES="$slices" -Mdir "$out/obj_$slices" \
   rtl/rsc_pkg.sv \
   rtl/lib/rsc_sram_256x64.sv \
