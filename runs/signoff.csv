@@ -5,19 +5,19 @@ rsc_port,bench_load_end_ns,83492.3
 rsc_port,bench_load_start_ns,65485.7
 rsc_port,bench_passed_eligible,0
 rsc_port,bench_rx_stall_cycles,0
-rsc_port,cell_area_um2,7219.97
+rsc_port,cell_area_um2,7170.56
 rsc_port,core_area_um2,18672.1
 rsc_port,die_area_um2,19269.5
 rsc_port,excepted_endpoints,1874
 rsc_port,exceptions,7
-rsc_port,hold_slack_ns,0.008585
+rsc_port,hold_slack_ns,0.008314
 rsc_port,max_delays_ns,10.943
 rsc_port,period_ns,0.943
-rsc_port,power_mw,28.4526
-rsc_port,setup_slack_ns,0.014397
-rsc_port,synth_cells,36524
-rsc_port,timed_endpoints,54743
-rsc_port,wire_length_um,325615
+rsc_port,power_mw,28.4008
+rsc_port,setup_slack_ns,0.017664
+rsc_port,synth_cells,36129
+rsc_port,timed_endpoints,54780
+rsc_port,wire_length_um,305804
 rsc_top,bench_cycles,92538
 rsc_top,bench_eligible_per_kcycle,90.909
 rsc_top,bench_load_end_ns,83492.3
