@@ -148,8 +148,16 @@ $(eval $(call top_inputs,$(TOP_STAMPS)/eco_clock.inputs,flow/rsc_top/eco_clock.t
 # 025 hold went from +0.2 ps before the ECO's route to -2.6 ps after it,
 # so the top's ECO repairs hold to a margin of 5 ps.
 TOP_ECO_HOLD_MARGIN := 5
-$(eval $(call top_inputs,$(TOP_STAMPS)/eco.inputs,flow/common/eco_timing.tcl flow/common/open_design.tcl \
+$(eval $(call top_inputs,$(TOP_STAMPS)/eco_timing.inputs,flow/common/eco_timing.tcl flow/common/open_design.tcl \
 	flow/common/report_corners.tcl flow/common/eco_constraints.tcl,$(TOP_STAMPS)/eco_clock.inputs,'ECO_CORES=$(ECO_CORES) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)'))
+# The first timing round repairs hold after setup with no setup margin, and
+# its route then cost up to 22 ps of setup (run 028: -15.2 ps at SS from
+# rel0_tvalid, through one of its hold buffers, to
+# u_pair0.u_link.release_live). A second round repairs setup on the first
+# round's extracted parasitics and leaves hold alone unless it misses.
+TOP_ECO_SETUP_MARGIN := 5
+$(eval $(call top_inputs,$(TOP_STAMPS)/eco.inputs,flow/common/eco_timing.tcl flow/common/open_design.tcl \
+	flow/common/report_corners.tcl,$(TOP_STAMPS)/eco_timing.inputs,'SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=0'))
 
 $(TOP_STAMPS)/eco_clock.done: $(TOP_STAMPS)/eco_clock.inputs $(TOP_STAMPS)/final.done
 	for ext in odb sdc spef v gds; do \
@@ -163,19 +171,30 @@ $(TOP_STAMPS)/eco_clock.done: $(TOP_STAMPS)/eco_clock.inputs $(TOP_STAMPS)/final
 
 # The port budgets are read again on the routed tree before the timing ECO
 # (flow/common/eco_constraints.tcl says why).
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/eco_clock.done
+$(TOP_STAMPS)/eco_timing.done: $(TOP_STAMPS)/eco_timing.inputs $(TOP_STAMPS)/eco_clock.done
 	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_constraints.tcl RUN_LOG_NAME_STEM=5_4_eco_constraints \
 		RSC_DATABASE=$(TOP_ECO_BASE)/5_4_eco_clock.odb RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef \
 		RSC_ECO_SDC_OUT=$(TOP_ECO_BASE)/5_4_eco_clock.sdc
 	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		RSC_DATABASE=$(TOP_ECO_BASE)/5_4_eco_clock.odb RSC_ECO_SDC=$(TOP_ECO_BASE)/5_4_eco_clock.sdc \
-		RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+		RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) RSC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	cp $(TOP_ECO_BASE)/6_1_fill.sdc $(TOP_ECO_BASE)/6_final.sdc
+	$(top_orfs) do-6_report do-gds
+	touch $@
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/eco_timing.done
+	for ext in odb sdc spef; do \
+		cp $(TOP_ECO_BASE)/6_final.$$ext $(TOP_ECO_BASE)/5_5_eco_timing.$$ext || exit 1; \
+	done
+	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco \
+		RSC_DATABASE=$(TOP_ECO_BASE)/5_5_eco_timing.odb RSC_ECO_SDC=$(TOP_ECO_BASE)/5_5_eco_timing.sdc \
+		RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_5_eco_timing.spef RSC_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) RSC_ECO_HOLD_MARGIN=0
 	cp $(TOP_ECO_BASE)/6_1_fill.sdc $(TOP_ECO_BASE)/6_final.sdc
 	$(top_orfs) do-6_report do-gds
 	touch $@
 
 .PHONY: synth-rsc_top floorplan-rsc_top global-place-rsc_top place-rsc_top cts-rsc_top global-route-rsc_top
-.PHONY: route-rsc_top final-rsc_top eco-clock-rsc_top eco-rsc_top timing-rsc_top constraints-rsc_top
+.PHONY: route-rsc_top final-rsc_top eco-clock-rsc_top eco-timing-rsc_top eco-rsc_top timing-rsc_top constraints-rsc_top
 synth-rsc_top: $(TOP_STAMPS)/synth.done
 floorplan-rsc_top: $(TOP_STAMPS)/floorplan.done
 global-place-rsc_top: $(TOP_STAMPS)/global_place.done
@@ -185,6 +204,7 @@ global-route-rsc_top: $(TOP_STAMPS)/global_route.done
 route-rsc_top: $(TOP_STAMPS)/route.done
 final-rsc_top: $(TOP_STAMPS)/final.done
 eco-clock-rsc_top: $(TOP_STAMPS)/eco_clock.done
+eco-timing-rsc_top: $(TOP_STAMPS)/eco_timing.done
 eco-rsc_top: $(TOP_STAMPS)/eco.done
 
 # placed timing at SS in functional mode

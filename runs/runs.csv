@@ -65,7 +65,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-25,rsc_port,eco,13.6,0.0,8.5,0,0,,1 VT swap; signoff failed port skew (reset_stage 48.3 ps after the mean; 47.15 allowed)
 027,2026-12-25,rsc_port,eco,13.2,0.0,3.8,0,0,,clock step took out 2 delay buffers above the ungated registers; signoff PASS 27 (setup +13.2 ps SS; hold +3.8 ps FF)
 027,2026-12-25,rsc_port,eco,13.7,0.0,8.6,0,0,,ECO again with hold repaired to 6 ps: 2 hold buffers and 1 VT swap; signoff PASS 27 (setup +14.4 ps SS; hold +8.6 ps FF); correlation passes
-028,2026-12-25,rsc_top,cts,1.4,,8.2,,,,top on run 027's final partition views (RTL 2e146b6): 24604 logic cells of its own; rebuild continues
+028,2026-12-25,rsc_top,cts,-19.2,,3.4,,,,top on run 027's final partition views (RTL 2e146b6): 24604 logic cells of its own; 1989 hold buffers
+028,2026-12-25,rsc_top,global_route,1.4,,8.2,0,,,382 hold buffers
 028,2026-12-26,rsc_top,route,,,,0,0,,routed on run 027's partition LEF and views: DRT 14354 to 0 markers in 1 h 13 min on 13 threads
 028,2026-12-26,rsc_top,final,-38.7,,-17.2,0,0,,on run 027's views (flow)
 029,2026-12-26,rsc_port,synth,,,,,,,RTL of commit d91fb6c: 33795 logic cells
