@@ -75,3 +75,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 029,2026-12-26,rsc_port,final,16.8,,7.2,0,0,,DRT 55 min on 11 threads
 029,2026-12-26,rsc_port,eco,18.7,0.0,8.3,0,0,,1 hold buffer; signoff PASS 27 (setup +17.7 ps SS; hold +8.3 ps FF); correlation: slack 99.5% passes; RC fails on M5 (+6.4%) and M3 and M6 (not within 5% by two standard errors)
 028,2026-12-26,rsc_top,final,-38.7,,-25.6,0,0,,on run 029's views (flow): port latency 345.2 ps at SS, 12.8 ps less than run 027's
+028,2026-12-26,rsc_top,eco,13.7,0.0,2.7,0,0,,second timing round on extracted parasitics: 3 VT swaps; signoff setup +13.7 ps SS hold +2.7 ps FF; fails port skew at FF (u_pair0.u_cpl.taken 48.8 ps after the mean; 47.15 allowed) and mutants; flat timing -16.9/-4.7 ps; correlation misses

@@ -24,16 +24,16 @@ rsc_top,bench_load_end_ns,83492.3
 rsc_top,bench_load_start_ns,65485.7
 rsc_top,bench_passed_eligible,0
 rsc_top,bench_rx_stall_cycles,0
-rsc_top,cell_area_um2,5348.63
-rsc_top,core_area_um2,124139
-rsc_top,die_area_um2,126020
+rsc_top,cell_area_um2,5459.38
+rsc_top,core_area_um2,124100
+rsc_top,die_area_um2,125980
 rsc_top,excepted_endpoints,822
 rsc_top,exceptions,14
-rsc_top,hold_slack_ns,0.004705
+rsc_top,hold_slack_ns,0.002738
 rsc_top,max_delays_ns,10.943
 rsc_top,period_ns,0.943
-rsc_top,power_mw,145.3
-rsc_top,setup_slack_ns,0.013387
-rsc_top,synth_cells,26894
+rsc_top,power_mw,145.303
+rsc_top,setup_slack_ns,0.013749
+rsc_top,synth_cells,27552
 rsc_top,timed_endpoints,44765
-rsc_top,wire_length_um,540166
+rsc_top,wire_length_um,545935
