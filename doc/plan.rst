@@ -402,7 +402,9 @@ scan versions, and rounds the height to pairs of 0.27 um rows. The first
 synthesis gave 34,101 cells instead of 23,000 (run 001), so the core came out
 at 149.6 x 124.7 um and the partition outline at 151.8 x 126.9 um (runs 002
 and 010). The figures below keep the planned sizes, and the run records give
-the measured ones.
+the measured ones. Since run 029 the core keeps run 027's 149.688 x 124.740
+um, and the pins keep run 027's positions (``pin_positions.tcl``), so that a
+new partition run leaves its LEF, and the top's layout, as they were.
 
 The four delay-line SRAMs form a 2 x 2 block against the west edge with their
 pins facing east, and the four context SRAMs a 2 x 2 block against the east
