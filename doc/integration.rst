@@ -109,7 +109,12 @@ for ports 0 to 3): ``INST_CID0``, ``INST_CID1``, ``INST_KEY0`` to
 ``INST_KEY3``, and then ``INSTALL`` with the flow index. The flow index is the
 hash of the connection ID given in the interface. The install takes effect in
 order with the packets, so packets that arrived before the ``INSTALL`` write
-was taken are decided against the old flow.
+was taken are decided against the old flow. The response comes once the
+partition has taken the install, which may still wait there for those packets
+while traffic stalls. A second ``INSTALL`` to the same partition in that time
+is answered with an error response and had no effect, so the host writes it
+again. The staging registers may be rewritten as soon as the response to
+``INSTALL`` has arrived.
 
 Host duties
 -----------

@@ -235,13 +235,17 @@ flight when the reset takes effect and is dropped without a response.
 An error response is given for an address that the node does not have, and
 for any register marked *core* in the tables below while the core is in
 reset or has not finished its clear walk and free-list build
-(``STATUS.ready`` clear). A write to a read-only register is ignored and
+(``STATUS.ready`` clear). An ``INSTALL`` write is also answered with an error
+response while the partition still holds an earlier install that has not
+taken effect (see Ordering). An error response means that the request had no
+effect. A write to a read-only register is ignored and
 answered normally. Bits above a register's fields are ignored on write and
 read as 0.
 
 A ring reset alone drops the word in flight. An access that had already
 crossed into the core completes there and its result is discarded. A core
-reset alone ends any core access in flight with an error response.
+reset alone ends any core access in flight with an error response, and drops
+an install that has been answered but has not taken effect.
 
 Top registers (``node`` 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +287,8 @@ Addr   Name              Access Domain Fields
 0x009  ``INST_KEY3``     RW     ring   key bytes 12 to 15
 0x00A  ``INSTALL``       WO     core   bits 7:0 flow index; bit 8 ``remove``; a write
                                        installs the staged flow at the index, or removes
-                                       the flow there when ``remove`` is set
+                                       the flow there when ``remove`` is set; answered
+                                       once the core has taken it over
 0x010  ``FRAMES``        RO     core   frames accepted, modulo 2^32
 0x011  ``ELIGIBLE``      RO     core   eligible packets decided, modulo 2^32
 0x012  ``JOINED``        RO     core   eligible packets that took a slot, modulo 2^32
@@ -401,7 +406,13 @@ is ordered by its arrival. An install is ordered at the cycle it is taken
 from the ring node, so a packet that arrived before the install is decided
 against the old flow, with the old connection ID and key, and may still join
 the old batch before the install closes it. A packet that arrives later is
-decided against the new flow. A sweeper visit and a packet of the same flow
+decided against the new flow. The response to the ``INSTALL`` write leaves once
+the install has been taken, so every packet sent after the response is
+decided against the new flow. The install itself takes effect when the
+packets that arrived before it have been decided, which can wait for as long
+as the receive port or the host-write and completion streams stall. Until
+then the partition holds it, and a further ``INSTALL`` write to that
+partition is answered with an error response. A sweeper visit and a packet of the same flow
 are ordered by whichever reaches the decision stage first, and both orders are
 allowed. Frames leave each port in arrival order.
 

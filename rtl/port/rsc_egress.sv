@@ -3,8 +3,8 @@
 // cuts a batched frame at its IP length. Read data lands a cycle later in a three-entry output
 // buffer whose head drives pay_*. Once a frame's last beat is accepted we free its frame queue
 // entry, send its close and its error close, and send op closes from the context pipeline
-// once every frame decided before them is out. We keep one error close outstanding at a time,
-// and until it is decided, closes with its oldest slot wait.
+// once every frame decided before them is out. Up to four error closes are outstanding, and
+// until one is decided, closes with its oldest slot wait.
 module rsc_egress
   import rsc_pkg::*;
 (
@@ -66,6 +66,7 @@ module rsc_egress
 );
 
   localparam int LANE_BITS = 352;
+  localparam int ERR_DEPTH = 4;
 
   // issue state
   logic        in_frame;
@@ -124,14 +125,32 @@ module rsc_egress
   logic        take_done;
   logic        error_needed;
   logic        raise_error;
-  logic        error_moot;
-  logic        err_busy;
+  logic        err_room;
+  logic [1:0]  err_alloc;
   logic [10:0] closed_oldest;
   logic [10:0] op_oldest;
   logic        done_held;
   logic        op_held;
   logic [13:0] completed;
   logic [13:0] op_seq;
+
+  // error closes
+  logic [ERR_DEPTH-1:0] err_live;
+  logic [ERR_DEPTH-1:0] err_issued;
+  logic [7:0]  err_flow_table [ERR_DEPTH];
+  logic [10:0] err_oldest_table [ERR_DEPTH];
+  logic [ERR_DEPTH-1:0] err_match_done;
+  logic [ERR_DEPTH-1:0] err_match_op;
+  logic [ERR_DEPTH-1:0] err_moot;
+  logic [ERR_DEPTH-1:0] err_live_next;
+  logic [ERR_DEPTH-1:0] err_issued_next;
+  logic [ERR_DEPTH-1:0] err_waiting_next;
+  logic [1:0]  err_select;
+  logic [1:0]  err_select_next;
+  logic [1:0]  err_order [ERR_DEPTH];
+  logic [2:0]  err_order_write;
+  logic [2:0]  err_order_read;
+  logic [1:0]  err_done_index;
 
   // Issue stage
   assign head_present = (head_ptr != fq_write_ptr);
@@ -339,15 +358,23 @@ module rsc_egress
   assign closed_oldest = tail_close_data[C_OLDEST - C_FLOW +: SLOT_BITS];
   assign op_oldest = opc_data[C_OLDEST +: SLOT_BITS];
 
-  // A close with the outstanding error close's oldest slot waits until that error close is
+  // A close with an outstanding error close's oldest slot waits until that error close is
   // decided. Sent earlier, it could bring the slot back through the host into a new batch of the
   // same flow, which the late error close would then close.
-  assign done_held = err_busy && tail_close_valid && (closed_oldest == err_oldest);
-  assign op_held = err_busy && (op_oldest == err_oldest);
+  always_comb begin
+    for (int i = 0; i < ERR_DEPTH; i++) begin
+      err_match_done[i] = err_live[i] && (err_oldest_table[i] == closed_oldest);
+      err_match_op[i] = err_live[i] && (err_oldest_table[i] == op_oldest);
+    end
+  end
+
+  assign done_held = tail_close_valid && (err_match_done != '0);
+  assign op_held = (err_match_op != '0);
+  assign err_room = (err_live != '1);
 
   assign take_op = op_due && close_free && !op_held;
   assign take_done = done_valid && entry_consumed && !op_due && (!tail_close_valid || close_free) && !done_held &&
-                     (!error_needed || !err_busy);
+                     (!error_needed || err_room);
   assign done_ready = take_done;
   assign opc_ready = take_op;
   assign fq_release = take_done;
@@ -389,41 +416,92 @@ module rsc_egress
     end
   end
 
-  // error close to the context pipeline
-  // A held close is already decided and has closed the error close's batch. An error close that
-  // has not issued yet is then dropped, because it could otherwise wait for op-close space behind
-  // the close it holds.
-  assign error_moot = err_valid && !err_ready &&
-                      ((op_due && op_held) || (!op_due && done_valid && entry_consumed && done_held));
+  // error close table
+  // A held close is already decided and has closed the batch of every error close with its
+  // oldest slot. Such an error close that has not issued yet is dropped, because it could
+  // otherwise wait for op-close space behind the close it holds.
+  always_comb begin
+    for (int i = 0; i < ERR_DEPTH; i++) begin
+      err_moot[i] = err_live[i] && !err_issued[i] && !(err_ready && err_select == 2'(i)) &&
+                    ((op_due && err_match_op[i]) ||
+                     (!op_due && done_valid && entry_consumed && tail_close_valid && err_match_done[i]));
+    end
+  end
+
+  always_comb begin
+    err_alloc = 2'd0;
+    for (int i = ERR_DEPTH - 1; i >= 0; i--) begin
+      if (!err_live[i]) begin
+        err_alloc = 2'(i);
+      end
+    end
+  end
+
+  assign err_done_index = err_order[err_order_read[1:0]];
+
+  always_comb begin
+    err_live_next = err_live & ~err_moot;
+    err_issued_next = err_issued;
+    if (raise_error) begin
+      err_live_next[err_alloc] = 1'b1;
+    end
+    if (err_ready) begin
+      err_issued_next[err_select] = 1'b1;
+    end
+    if (err_done) begin
+      err_live_next[err_done_index] = 1'b0;
+      err_issued_next[err_done_index] = 1'b0;
+    end
+  end
+
+  assign err_waiting_next = err_live_next & ~err_issued_next;
+
+  always_comb begin
+    err_select_next = 2'd0;
+    for (int i = ERR_DEPTH - 1; i >= 0; i--) begin
+      if (err_waiting_next[i]) begin
+        err_select_next = 2'(i);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      err_live <= '0;
+      err_issued <= '0;
       err_valid <= 1'b0;
-      err_busy <= 1'b0;
-    end else if (raise_error) begin
-      err_valid <= 1'b1;
-      err_busy <= 1'b1;
-    end else if (error_moot) begin
-      err_valid <= 1'b0;
-      err_busy <= 1'b0;
+      err_select <= 2'd0;
+      err_order_write <= 3'd0;
+      err_order_read <= 3'd0;
     end else begin
+      err_live <= err_live_next;
+      err_issued <= err_issued_next;
+      err_valid <= (err_waiting_next != '0);
+      err_select <= err_select_next;
       if (err_ready) begin
-        err_valid <= 1'b0;
+        err_order_write <= err_order_write + 3'd1;
       end
       if (err_done) begin
-        err_busy <= 1'b0;
+        err_order_read <= err_order_read + 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (raise_error) begin
-      err_flow <= tail_flow;
-      err_oldest <= tail_oldest;
+      err_flow_table[err_alloc] <= tail_flow;
+      err_oldest_table[err_alloc] <= tail_oldest;
+    end
+    if (err_ready) begin
+      err_order[err_order_write[1:0]] <= err_select;
     end
   end
 
+  // The context pipeline decides error closes in the order they issue.
+  assign err_flow = err_flow_table[err_select];
+  assign err_oldest = err_oldest_table[err_select];
+
   assign busy = in_frame || read_valid || pay_tvalid || (spare_count != 2'd0) || accept_last || (outstanding != 4'd0) ||
-                evt_close_valid || err_busy || opc_valid;
+                evt_close_valid || (err_live != '0) || opc_valid;
 
 endmodule

@@ -2,6 +2,8 @@
 // A word is registered on the way in and on the way out. A request with node 0 is
 // ours: STATUS and the install staging registers answer at once, and every other
 // register is reached in the core clock through the request/acknowledge crossing.
+// An INSTALL is answered as soon as the core has taken it over, and then waits in the
+// core for its place in the decision order.
 // Other requests leave with node decreased by one, and other words leave unchanged.
 module rsc_port_ring
   import rsc_pkg::*;
@@ -78,6 +80,8 @@ module rsc_port_ring
   logic [31:0] core_rdata;
   logic        core_access;
   logic        install_start;
+  logic        install_held;
+  logic        install_take;
 
   // Input register
   always_ff @(posedge ring_clk) begin
@@ -253,16 +257,20 @@ module rsc_port_ring
     .core_wdata(core_wdata),
     .core_done(core_done),
     .core_rdata(core_rdata),
-    .core_error(~core_ready_q),
+    .core_error(~core_ready_q | (install_start & install_held)),
     .core_pending(req_pending)
   );
 
   // Core-domain registers
   // An access that reaches a core still in its reset walk does nothing and is
-  // answered with an error, so a late install cannot be wiped by the walk.
+  // answered with an error, so a late install cannot be wiped by the walk. An
+  // INSTALL that finds an earlier one still waiting for the issue stage is
+  // refused the same way, because its wait has no bound.
   assign core_access = core_start & core_ready_q;
   assign install_start = core_access & core_write & (core_addr == P_INSTALL);
-  assign core_done = (core_start & ~install_start) | (inst_valid & inst_ready);
+  assign install_held = inst_valid & ~inst_ready;
+  assign install_take = install_start & ~install_held;
+  assign core_done = core_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -298,7 +306,7 @@ module rsc_port_ring
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inst_valid <= 1'b0;
-    end else if (install_start) begin
+    end else if (install_take) begin
       inst_valid <= 1'b1;
     end else if (inst_ready) begin
       inst_valid <= 1'b0;
@@ -306,7 +314,7 @@ module rsc_port_ring
   end
 
   always_ff @(posedge clk) begin
-    if (install_start) begin
+    if (install_take) begin
       inst_flow <= core_wdata[7:0];
       inst_remove <= core_wdata[8];
       inst_cid <= {stage_q[1], stage_q[0]};
