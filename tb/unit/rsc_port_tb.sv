@@ -126,6 +126,7 @@ module rsc_port_tb;
   int           queued_frames = 0;
   int           errors = 0;
   bit           valid_gaps = 1'b0;
+  int           rx_beat_limit = -1;
   bit           ready_random = 1'b0;
   bit           batch_mode;
 
@@ -306,7 +307,8 @@ module rsc_port_tb;
     if (measure && rx_tvalid && !rx_tready) begin
       stall_cycles++;
     end
-    if ((q_data.size() != 0) && !(valid_gaps && ($urandom % 4 == 0))) begin
+    if ((q_data.size() != 0) && ((rx_beat_limit < 0) || (accepted_beats < rx_beat_limit)) &&
+        !(valid_gaps && ($urandom % 4 == 0))) begin
       rx_tvalid <= 1'b1;
       rx_tdata <= q_data[0];
       rx_tkeep <= q_keep[0];
@@ -506,26 +508,37 @@ module rsc_port_tb;
   end
 
   // error closes, taken by the context pipeline or withdrawn by egress once a close has made them moot
+  // Egress keeps up to four outstanding and need not issue them in the order they were raised,
+  // so each one is matched by flow and oldest slot. A withdrawal is seen in the egress table.
   int   withdrawn_err_closes = 0;
-  bit   err_offered = 1'b0;
-  int   offered_flow;
-  int   offered_oldest;
+  int   err_outstanding_peak = 0;
+
+  function automatic bit take_expected_error(input int flow, input int oldest);
+    foreach (exp_err_flow[i]) begin
+      if ((exp_err_flow[i] == flow) && (exp_err_oldest[i] == oldest)) begin
+        exp_err_flow.delete(i);
+        exp_err_oldest.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(posedge clk) begin
-    if (!dut.core_rst_n) begin
-      err_offered = 1'b0;
-    end else begin
-      if (err_offered && !dut.err_valid) begin
-        withdrawn_err_closes++;
-        if (exp_err_flow.size() == 0) begin
-          fail("unexpected error close withdrawn");
-        end else if ((exp_err_flow.pop_front() != offered_flow) || (exp_err_oldest.pop_front() != offered_oldest)) begin
-          fail("withdrawn error close fields");
+    if (dut.core_rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        if (dut.u_egress.err_moot[i]) begin
+          withdrawn_err_closes++;
+          if (exp_err_flow.size() == 0) begin
+            fail("unexpected error close withdrawn");
+          end else if (!take_expected_error(int'(dut.u_egress.err_flow_table[i]), int'(dut.u_egress.err_oldest_table[i]))) begin
+            fail("withdrawn error close fields");
+          end
         end
       end
-      err_offered = dut.err_valid && !dut.err_ready;
-      offered_flow = int'(dut.err_flow);
-      offered_oldest = int'(dut.err_oldest);
+      if ($countones(dut.u_egress.err_live) > err_outstanding_peak) begin
+        err_outstanding_peak = $countones(dut.u_egress.err_live);
+      end
     end
   end
 
@@ -534,12 +547,8 @@ module rsc_port_tb;
       if (exp_err_flow.size() == 0) begin
         fail("unexpected error close");
       end else begin
-        int flow;
-        int oldest;
         err_closes_seen++;
-        flow = exp_err_flow.pop_front();
-        oldest = exp_err_oldest.pop_front();
-        if ((dut.err_flow != 8'(flow)) || (dut.err_oldest != 11'(oldest))) begin
+        if (!take_expected_error(int'(dut.err_flow), int'(dut.err_oldest))) begin
           fail("error close fields");
         end
       end
@@ -652,20 +661,31 @@ module rsc_port_tb;
 `endif
 
   // configuration ring, one request at a time
-  task automatic ring_access(input bit write, input logic [9:0] addr, input logic [31:0] data, output logic [31:0] read_data);
+  // A request left unanswered for 1000 ring cycles returns an all-zero response.
+  task automatic ring_request(input bit write, input logic [9:0] addr, input logic [31:0] data,
+                              output logic [47:0] response, output int latency);
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data = {KIND_REQUEST, write, 3'd0, addr, data};
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
-    while (!ring_out_valid) begin
+    latency = 0;
+    while (!ring_out_valid && (latency < 1000)) begin
       @(posedge ring_clk);
+      latency++;
     end
-    if (ring_out_data[R_KIND +: 2] != KIND_RESPONSE) begin
-      fail($sformatf("ring access to %h answered %h", addr, ring_out_data));
-    end
-    read_data = ring_out_data[31:0];
+    response = ring_out_valid ? ring_out_data : '0;
     @(negedge ring_clk);
+  endtask
+
+  task automatic ring_access(input bit write, input logic [9:0] addr, input logic [31:0] data, output logic [31:0] read_data);
+    logic [47:0] response;
+    int latency;
+    ring_request(write, addr, data, response, latency);
+    if (response[R_KIND +: 2] != KIND_RESPONSE) begin
+      fail($sformatf("ring access to %h answered %h", addr, response));
+    end
+    read_data = response[31:0];
   endtask
 
   function automatic logic [7:0] flow_of(input logic [63:0] cid);
@@ -677,7 +697,7 @@ module rsc_port_tb;
     return index;
   endfunction
 
-  task automatic install_flow(input logic [63:0] cid, input logic [127:0] key);
+  task automatic stage_flow(input logic [63:0] cid, input logic [127:0] key);
     logic [31:0] unused;
     ring_access(1'b1, P_INST_CID0, cid[31:0], unused);
     ring_access(1'b1, P_INST_CID1, cid[63:32], unused);
@@ -685,8 +705,18 @@ module rsc_port_tb;
     ring_access(1'b1, P_INST_KEY1, key[63:32], unused);
     ring_access(1'b1, P_INST_KEY2, key[95:64], unused);
     ring_access(1'b1, P_INST_KEY3, key[127:96], unused);
+  endtask
+
+  task automatic install_flow(input logic [63:0] cid, input logic [127:0] key);
+    logic [31:0] unused;
+    stage_flow(cid, key);
     ring_access(1'b1, P_INSTALL, {23'd0, 1'b0, flow_of(cid)}, unused);
   endtask
+
+  function automatic bit flow_installed(input logic [63:0] cid);
+    return dut.u_ctx.u_state_ram.u_ram.mem[flow_of(cid)][S_VALID] &&
+           (dut.u_ctx.u_cid_ram.u_ram.mem[flow_of(cid)] == cid);
+  endfunction
 
   task automatic send_flow(input int l3, input bit vlan, input int quic_length, input int delta, input bit mac,
                            input logic [63:0] cid);
@@ -1006,6 +1036,60 @@ module rsc_port_tb;
     $display("reset while asleep: %0d errors", errors);
 
 `ifndef STANDIN_CTX
+    // The receive port stalls after the first beat of a frame, so an install handed over
+    // behind it cannot take effect. Its response must still come, and a second INSTALL in
+    // that time is refused without effect until the host writes it again.
+    begin
+      logic [63:0] first_cid;
+      logic [63:0] second_cid;
+      logic [47:0] response;
+      logic [31:0] unused;
+      int latency;
+      int first_latency;
+      do_reset();
+      wait (rx_tready === 1'b1);
+      first_cid = {$urandom, $urandom};
+      do begin
+        second_cid = {$urandom, $urandom};
+      end while (flow_of(second_cid) == flow_of(first_cid));
+      rx_beat_limit = accepted_beats + 1;
+      send(4, 0, 17, 443, SHORT, 320, 0, 0, 0);
+      wait (accepted_beats == rx_beat_limit);
+
+      stage_flow(first_cid, {$urandom, $urandom, $urandom, $urandom});
+      ring_request(1'b1, P_INSTALL, {23'd0, 1'b0, flow_of(first_cid)}, response, first_latency);
+      if ((response[R_KIND +: 2] != KIND_RESPONSE) || (first_latency > 200)) begin
+        fail($sformatf("INSTALL behind a stalled frame answered %h after %0d ring cycles", response, first_latency));
+      end
+      wait_cycles(4000);
+      if (!dut.inst_valid || (dut.inst_flow != flow_of(first_cid)) || flow_installed(first_cid)) begin
+        fail("install behind a stalled frame did not wait for it");
+      end
+
+      stage_flow(second_cid, {$urandom, $urandom, $urandom, $urandom});
+      ring_request(1'b1, P_INSTALL, {23'd0, 1'b0, flow_of(second_cid)}, response, latency);
+      if (response[R_KIND +: 2] != KIND_ERROR) begin
+        fail($sformatf("second INSTALL while the first waits answered %h", response));
+      end
+      if (!dut.inst_valid || (dut.inst_flow != flow_of(first_cid)) || (dut.inst_cid != first_cid)) begin
+        fail("refused INSTALL changed the waiting install");
+      end
+
+      rx_beat_limit = -1;
+      wait_drained(4000);
+      if (dut.inst_valid || !flow_installed(first_cid) || flow_installed(second_cid)) begin
+        fail($sformatf("after the stall: inst_valid %b, first flow installed %b, refused flow installed %b",
+                       dut.inst_valid, flow_installed(first_cid), flow_installed(second_cid)));
+      end
+      ring_access(1'b1, P_INSTALL, {23'd0, 1'b0, flow_of(second_cid)}, unused);
+      wait_cycles(50);
+      if (!flow_installed(second_cid)) begin
+        fail("INSTALL written again after the refusal not installed");
+      end
+      check_counters("install behind a stalled frame");
+      $display("install behind a stalled frame: answered after %0d ring cycles, %0d errors", first_latency, errors);
+    end
+
     // A bad frame's batch is closed by the next packet before the error close is decided, and
     // the host hands its slot straight back. The next batch of the flow that opens on that slot
     // must stay open.
@@ -1108,8 +1192,8 @@ module rsc_port_tb;
         fail("batches left open with slot reuse");
       end
       check_counters("random slot reuse");
-      $display("random slot reuse: error closes %0d, withdrawn %0d, %0d errors", err_closes_seen - err_before,
-               withdrawn_err_closes - withdrawn_before, errors);
+      $display("random slot reuse: error closes %0d, withdrawn %0d, at most %0d outstanding, %0d errors",
+               err_closes_seen - err_before, withdrawn_err_closes - withdrawn_before, err_outstanding_peak, errors);
       reuse_slots = 1'b0;
       slot_manual = 1'b0;
     end

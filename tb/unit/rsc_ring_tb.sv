@@ -10,6 +10,10 @@ module rsc_ring_tb;
   localparam int BUILD_CYCLES = 2048;
   localparam int MAX_LATENCY = 200;
 
+  // An install held this many core cycles would keep a response that waited for it
+  // past MAX_LATENCY ring cycles.
+  localparam int LONG_DELAY = 3000;
+
   // Clocks
   logic ring_clk = 1'b0;
   logic clk = 1'b0;
@@ -131,11 +135,13 @@ module rsc_ring_tb;
 
   // install log, one entry per taken install
   int               installs [PORTS];
+  int               handovers [PORTS];
+  logic [PORTS-1:0] presenting;
+  logic [PORTS-1:0] release_at_start = '0;
   logic [7:0]       last_flow [PORTS];
   logic             last_remove [PORTS];
   logic [63:0]      last_cid [PORTS];
   logic [127:0]     last_key [PORTS];
-  longint           last_install_time [PORTS];
 
   logic [PORTS-1:0] port_req;
   logic [PORTS-1:0] port_drain_wait;
@@ -169,7 +175,9 @@ module rsc_ring_tb;
     end
 
     // behavioural clock gate, enable latched while the clock is low
-    assign gate_enable[p] = req_pending[p] | ~port_rst_n | ~walk_done[p];
+    // A waiting install holds the gate open, as the context pipeline's busy flag does in the
+    // partition.
+    assign gate_enable[p] = req_pending[p] | inst_valid[p] | ~port_rst_n | ~walk_done[p];
 
     always_latch begin
       if (!clk) begin
@@ -179,8 +187,15 @@ module rsc_ring_tb;
 
     assign gclk[p] = clk & gate_latch[p];
 
+    // A hand-over is the first cycle of an install on inst_*, also one that follows a taken
+    // install without a gap. It is counted in reset too, because the reset may drop it after
+    // its response has left.
     always @(posedge gclk[p]) begin
       gated_edges[p] <= gated_edges[p] + 1;
+      presenting[p] <= port_rst_n && inst_valid[p] && !inst_ready[p];
+      if (inst_valid[p] === 1'b1 && !presenting[p]) begin
+        handovers[p] <= handovers[p] + 1;
+      end
       if (!port_rst_n || !inst_valid[p] || inst_ready[p]) begin
         inst_wait[p] <= 0;
       end else begin
@@ -192,11 +207,14 @@ module rsc_ring_tb;
         last_remove[p] <= inst_remove[p];
         last_cid[p] <= inst_cid[p];
         last_key[p] <= inst_key[p];
-        last_install_time[p] <= $time;
       end
     end
 
-    assign inst_ready[p] = inst_valid[p] && inst_wait[p] >= inst_delay[p];
+    // release_at_start takes a waiting install in the cycle the core side starts the next
+    // INSTALL access
+    assign inst_ready[p] = inst_valid[p] && (inst_wait[p] >= inst_delay[p] ||
+                                             (release_at_start[p] && u_node.core_start &&
+                                              u_node.core_addr == P_INSTALL));
 
     rsc_port_ring u_node (
       .ring_clk(ring_clk),
@@ -246,6 +264,7 @@ module rsc_ring_tb;
   int          accepted = 0;
   int          responses = 0;
   int          max_latency = 0;
+  int          response_cycle = -1;
   logic        outstanding = 1'b0;
   logic        ready_before = 1'b0;
   logic [47:0] last_response;
@@ -293,6 +312,7 @@ module rsc_ring_tb;
           max_latency <= ring_cycle - accept_cycle;
         end
         responses <= responses + 1;
+        response_cycle <= ring_cycle;
         last_response <= ring_out_data;
         outstanding <= 1'b0;
       end
@@ -608,41 +628,178 @@ module rsc_ring_tb;
   endtask
 
   // Flow install
-  task automatic check_install(input int p, input int delay, input logic remove);
-    int          node;
-    int          installs_before;
-    logic [31:0] data;
-    node = p + 1;
+  // The response to INSTALL leaves once the core side holds the install, whatever inst_ready
+  // does. The install then waits on inst_* with the data staged at the write and is taken
+  // exactly once.
+  task automatic stage_random(input int p);
     for (int i = 0; i < 6; i++) begin
       model_stage[p][i] = $urandom();
-      write_expect(node, P_INST_CID0 + i, model_stage[p][i]);
-    end
-    inst_delay[p] = delay;
-    installs_before = installs[p];
-    data = $urandom();
-    data[8] = remove;
-    write_expect(node, P_INSTALL, data);
-    checks++;
-    if (installs[p] != installs_before + 1) begin
-      fail($sformatf("partition %0d: %0d installs for one write", p, installs[p] - installs_before));
-    end else if (last_flow[p] != data[7:0]
-                 || last_remove[p] != remove
-                 || last_cid[p] != {model_stage[p][1], model_stage[p][0]}
-                 || last_key[p] != {model_stage[p][5], model_stage[p][4],
-                                    model_stage[p][3], model_stage[p][2]}) begin
-      fail($sformatf("partition %0d: install flow %h remove %0d cid %h key %h", p,
-                     last_flow[p], last_remove[p], last_cid[p], last_key[p]));
+      write_expect(p + 1, P_INST_CID0 + i, model_stage[p][i]);
     end
   endtask
 
-  // Install timing against the response
-  longint response_time;
+  function automatic logic [63:0] staged_cid(input int p);
+    return {model_stage[p][1], model_stage[p][0]};
+  endfunction
 
-  always @(posedge ring_clk) begin
-    if (ring_out_valid) begin
-      response_time <= $time;
+  function automatic logic [127:0] staged_key(input int p);
+    return {model_stage[p][5], model_stage[p][4], model_stage[p][3], model_stage[p][2]};
+  endfunction
+
+  task automatic install_write(input int p, input logic [31:0] data, input int delay,
+                               output logic pending);
+    int installs_before;
+    int handovers_before;
+    int latency;
+    installs_before = installs[p];
+    handovers_before = handovers[p];
+    inst_delay[p] = delay;
+    write_expect(p + 1, P_INSTALL, data);
+    latency = response_cycle - accept_cycle;
+    pending = inst_valid[p];
+    checks++;
+    if (latency > MAX_LATENCY) begin
+      fail($sformatf("partition %0d: INSTALL answered after %0d ring cycles, inst_delay %0d", p,
+                     latency, delay));
     end
-  end
+    if (handovers[p] != handovers_before + 1) begin
+      fail($sformatf("partition %0d: %0d hand-overs for one INSTALL", p,
+                     handovers[p] - handovers_before));
+    end
+    if (delay >= LONG_DELAY && (installs[p] != installs_before || !pending)) begin
+      fail($sformatf("partition %0d: INSTALL answered after its install was taken, inst_delay %0d",
+                     p, delay));
+    end else if (!(installs[p] == installs_before && pending)
+                 && !(installs[p] == installs_before + 1 && !pending)) begin
+      fail($sformatf("partition %0d: %0d installs taken and inst_valid %b at the INSTALL response",
+                     p, installs[p] - installs_before, pending));
+    end
+    if (pending && (inst_flow[p] != data[7:0] || inst_remove[p] != data[8]
+                    || inst_cid[p] != staged_cid(p) || inst_key[p] != staged_key(p))) begin
+      fail($sformatf("partition %0d: waiting install flow %h remove %0d cid %h key %h, staged cid %h key %h",
+                     p, inst_flow[p], inst_remove[p], inst_cid[p], inst_key[p], staged_cid(p),
+                     staged_key(p)));
+    end
+  endtask
+
+  task automatic install_taken(input int p, input int installs_before, input logic [31:0] data,
+                               input logic [63:0] cid, input logic [127:0] key, input int limit);
+    int cycles;
+    cycles = 0;
+    while (inst_valid[p] && cycles < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+    repeat (20) @(negedge clk);
+    checks++;
+    if (inst_valid[p]) begin
+      fail($sformatf("partition %0d: install not taken %0d core cycles after its response", p,
+                     limit));
+    end else if (installs[p] != installs_before + 1) begin
+      fail($sformatf("partition %0d: %0d installs for one write", p, installs[p] - installs_before));
+    end else if (last_flow[p] != data[7:0]
+                 || last_remove[p] != data[8]
+                 || last_cid[p] != cid
+                 || last_key[p] != key) begin
+      fail($sformatf("partition %0d: install flow %h remove %0d cid %h key %h, expected flow %h cid %h key %h",
+                     p, last_flow[p], last_remove[p], last_cid[p], last_key[p], data[7:0], cid, key));
+    end
+  endtask
+
+  // With a long delay the staging registers are written again while the install waits, which
+  // the host may do once the response is in.
+  task automatic check_install(input int p, input int delay, input logic remove);
+    int           installs_before;
+    logic [31:0]  data;
+    logic [63:0]  cid;
+    logic [127:0] key;
+    logic         pending;
+    stage_random(p);
+    cid = staged_cid(p);
+    key = staged_key(p);
+    installs_before = installs[p];
+    data = $urandom();
+    data[8] = remove;
+    install_write(p, data, delay, pending);
+    if (pending && delay >= LONG_DELAY) begin
+      stage_random(p);
+    end
+    install_taken(p, installs_before, data, cid, key, delay + 1000);
+    inst_delay[p] = 0;
+  endtask
+
+  // A second INSTALL while the first waits is refused and leaves inst_* alone. Written again
+  // once the first is taken, it is accepted.
+  task automatic check_install_refused(input int p);
+    int           installs_before;
+    int           handovers_before;
+    logic [31:0]  first_data;
+    logic [31:0]  second_data;
+    logic [63:0]  cid;
+    logic [127:0] key;
+    logic         pending;
+    stage_random(p);
+    cid = staged_cid(p);
+    key = staged_key(p);
+    installs_before = installs[p];
+    first_data = $urandom();
+    first_data[8] = 1'b0;
+    install_write(p, first_data, LONG_DELAY + $urandom_range(3000, 0), pending);
+
+    stage_random(p);
+    second_data = $urandom();
+    handovers_before = handovers[p];
+    error_expect(p + 1, P_INSTALL, 1'b1, second_data);
+    checks++;
+    if (!inst_valid[p] || installs[p] != installs_before || handovers[p] != handovers_before) begin
+      fail($sformatf("partition %0d: refused INSTALL found no waiting install (inst_valid %b, %0d taken, %0d hand-overs)",
+                     p, inst_valid[p], installs[p] - installs_before, handovers[p] - handovers_before));
+    end else if (inst_flow[p] != first_data[7:0] || inst_remove[p] != first_data[8]
+                 || inst_cid[p] != cid || inst_key[p] != key) begin
+      fail($sformatf("partition %0d: refused INSTALL changed the waiting one to flow %h remove %0d cid %h key %h",
+                     p, inst_flow[p], inst_remove[p], inst_cid[p], inst_key[p]));
+    end
+    install_taken(p, installs_before, first_data, cid, key, inst_delay[p] + 1000);
+
+    installs_before = installs[p];
+    install_write(p, second_data, $urandom_range(40, 0), pending);
+    install_taken(p, installs_before, second_data, staged_cid(p), staged_key(p), 1000);
+    inst_delay[p] = 0;
+  endtask
+
+  // An INSTALL that reaches the core in the cycle the waiting install is taken is accepted.
+  task automatic check_install_meets_take(input int p);
+    int           installs_before;
+    logic [31:0]  first_data;
+    logic [31:0]  second_data;
+    logic [63:0]  first_cid;
+    logic [127:0] first_key;
+    logic         pending;
+    stage_random(p);
+    first_cid = staged_cid(p);
+    first_key = staged_key(p);
+    installs_before = installs[p];
+    first_data = $urandom();
+    install_write(p, first_data, 20_000, pending);
+
+    stage_random(p);
+    second_data = $urandom();
+    release_at_start[p] = 1'b1;
+    access(p + 1, P_INSTALL, 1'b1, second_data, KIND_RESPONSE, second_data, 1'b1);
+    release_at_start[p] = 1'b0;
+    checks++;
+    if (installs[p] != installs_before + 1 || last_flow[p] != first_data[7:0]
+        || last_cid[p] != first_cid || last_key[p] != first_key) begin
+      fail($sformatf("partition %0d: waiting install not taken as itself when the next INSTALL met it (%0d taken, flow %h)",
+                     p, installs[p] - installs_before, last_flow[p]));
+    end else if (!inst_valid[p] || inst_flow[p] != second_data[7:0] || inst_remove[p] != second_data[8]
+                 || inst_cid[p] != staged_cid(p) || inst_key[p] != staged_key(p)) begin
+      fail($sformatf("partition %0d: INSTALL that met the take of the waiting one is not held (inst_valid %b, flow %h)",
+                     p, inst_valid[p], inst_flow[p]));
+    end
+    inst_delay[p] = 0;
+    install_taken(p, installs_before + 1, second_data, staged_cid(p), staged_key(p), 1000);
+  endtask
 
   // Core not ready
   task automatic check_not_ready(input int p);
@@ -886,11 +1043,15 @@ module rsc_ring_tb;
   endtask
 
   // Core reset in the middle of an access
+  // An INSTALL may be answered normally only once the core side holds it, and the reset then
+  // drops it before it is taken.
   int core_reset_errors = 0;
+  int core_reset_dropped = 0;
 
   task automatic check_core_reset(input int p, input int kind, input int wait_cycles);
     int          node;
     int          installs_before;
+    int          handovers_before;
     int          accept_at;
     logic [47:0] response;
     logic        done;
@@ -899,6 +1060,7 @@ module rsc_ring_tb;
     node = p + 1;
     inst_delay[p] = (kind == 2) ? 400 : 0;
     installs_before = installs[p];
+    handovers_before = handovers[p];
 
     fork
       begin
@@ -919,6 +1081,11 @@ module rsc_ring_tb;
     checks++;
     if (!done) begin
       fail("no response to an access cut by a core reset");
+    end else if (kind == 2 && response[R_KIND +: 2] == KIND_RESPONSE) begin
+      if (handovers[p] == handovers_before) begin
+        fail($sformatf("install cut by a core reset answered %h before the core took it", response));
+      end
+      core_reset_dropped++;
     end else if (kind == 2 && response[R_KIND +: 2] != KIND_ERROR) begin
       fail($sformatf("install cut by a core reset answered %h", response));
     end
@@ -940,6 +1107,29 @@ module rsc_ring_tb;
     for (int i = 0; i < 6; i++) begin
       read_expect(node, P_INST_CID0 + i, model_stage[p][i]);
     end
+  endtask
+
+  // Core reset while an answered install waits
+  task automatic check_install_core_reset(input int p);
+    int          installs_before;
+    logic [31:0] data;
+    logic        pending;
+    stage_random(p);
+    installs_before = installs[p];
+    data = $urandom();
+    install_write(p, data, LONG_DELAY, pending);
+    core_reset(4 + $urandom_range(4, 0));
+    wait_all_ready();
+    inst_delay[p] = 0;
+    checks++;
+    if (installs[p] != installs_before || inst_valid[p]) begin
+      fail($sformatf("partition %0d: answered install not dropped by a core reset (%0d taken, inst_valid %b)",
+                     p, installs[p] - installs_before, inst_valid[p]));
+    end
+    for (int i = 0; i < 6; i++) begin
+      read_expect(p + 1, P_INST_CID0 + i, model_stage[p][i]);
+    end
+    check_install(p, $urandom_range(40, 0), 1'b0);
   endtask
 
   // Core reset in the middle of an access to the top
@@ -1012,6 +1202,7 @@ module rsc_ring_tb;
     for (int p = 0; p < PORTS; p++) begin
       inst_delay[p] = 0;
       installs[p] = 0;
+      handovers[p] = 0;
       gated_edges[p] = 0;
       for (int i = 0; i < 4; i++) begin
         counters[p][i] = 32'h1000_0000 * (p + 1) + i;
@@ -1047,10 +1238,9 @@ module rsc_ring_tb;
     for (int p = 0; p < PORTS; p++) begin
       check_install(p, 0, 1'b0);
       check_install(p, $urandom_range(40, 1), 1'b1);
-      checks++;
-      if (last_install_time[p] >= response_time) begin
-        fail("install response installs_before inst_ready");
-      end
+      check_install(p, LONG_DELAY + $urandom_range(5000, 0), 1'($urandom()));
+      check_install_refused(p);
+      check_install_meets_take(p);
     end
     $display("installs checked, %0d errors", errors);
 
@@ -1072,20 +1262,22 @@ module rsc_ring_tb;
     for (int n = 0; n < 12; n++) begin
       check_top_ring_reset(n % 2, $urandom_range(12, 0));
     end
+    // Every core access now ends within a few core cycles, so a dropped one has drained before
+    // ring_in_ready rises again and drain waits are counted but not required.
     $display("ring resets checked, %0d dropped installs completed, %0d waits for a drain, %0d errors",
              installs_completed_after_reset, drain_waits, errors);
-    if (drain_waits == 0) begin
-      fail("no access waited for the drain of a dropped one");
-    end
 
     for (int n = 0; n < 18; n++) begin
-      check_core_reset(n % PORTS, n % 3, $urandom_range(12, 1));
+      check_core_reset(n % PORTS, n % 3, (n % 3 == 2) ? $urandom_range(24, 1) : $urandom_range(12, 1));
     end
     for (int n = 0; n < 6; n++) begin
       check_top_core_reset($urandom_range(6, 0));
     end
-    $display("core resets checked, %0d answered with an error, %0d errors", core_reset_errors,
-             errors);
+    for (int p = 0; p < PORTS; p++) begin
+      check_install_core_reset(p);
+    end
+    $display("core resets checked, %0d answered with an error, %0d answered installs dropped, %0d errors",
+             core_reset_errors, core_reset_dropped, errors);
 
     random_traffic(200);
 

@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/mask
+build=${OUT:-$root/build/mask}
 mkdir -p "$build"
 
 # Verilator cannot read the kit's clock gate model, so we use a plain latch and AND.
@@ -25,7 +25,7 @@ endmodule
 END
 
 for slices in 1 2; do
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 0 \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
     --top-module rsc_mask_tb -GROUND_SLICES=$slices \
     --Mdir "$build/obj_slices$slices" -o rsc_mask_tb \
     "$build/icg_stand_in.sv" \

@@ -24,7 +24,7 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 END
 
-verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module rsc_pair_tb -Mdir "$build/obj" -o rsc_pair_tb \
   "$root/rtl/rsc_pkg.sv" \
   "$root/rtl/lib/rsc_clock_gate.sv" \

@@ -5,7 +5,7 @@ set -e
 cd "$(dirname "$0")/../.."
 ctx=${1:-real}
 [ $# -gt 0 ] && shift
-out=build/port/sim_$ctx
+out=${OUT:-build/port}/sim_$ctx
 mkdir -p $out
 
 # the kit's clock gate model, read in place
@@ -19,7 +19,7 @@ else
   defines="+define+STANDIN_CTX"
 fi
 
-verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $defines \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $defines \
   --top-module rsc_port_tb -Mdir $out -o rsc_port_tb \
   rtl/rsc_pkg.sv rtl/lib/rsc_fifo.sv rtl/lib/rsc_clock_gate.sv rtl/lib/rsc_sync.sv rtl/lib/rsc_req_ack.sv \
   rtl/lib/rsc_sram_2p_64x64.sv rtl/lib/rsc_sram_256x64.sv models/fakeregfile_64x64.sv models/fakeram_256x64.sv \

@@ -2,7 +2,7 @@
 # Ring node unit test: Verilator over a few seeds, then one four-state run in Icarus
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/ring
+out=${OUT:-$root/build/ring}
 mkdir -p "$out"
 
 sources="$root/rtl/rsc_pkg.sv
@@ -12,7 +12,7 @@ $root/rtl/port/rsc_port_ring.sv
 $root/rtl/top/rsc_top_ring.sv
 $root/tb/unit/rsc_ring_tb.sv"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module rsc_ring_tb --Mdir "$out/obj" -o rsc_ring_tb \
   $sources > "$out/verilator.log" 2>&1 || { cat "$out/verilator.log"; exit 1; }
 
