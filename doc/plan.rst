@@ -104,8 +104,8 @@ accepts only every other cycle while a packet circles it, so at ``SWEEP`` 1 or
 2 the header would wait a whole mask turn and the port would take one eligible
 packet per 20 cycles. A sweeper
 visit, install or error close reserves an entry of the 16-entry op-close FIFO
-at issue, and one entry is kept back for the error close (see Delay line and
-egress below).
+at issue, and installs and sweeper visits leave the last entry to error
+closes.
 
 The lookup SRAMs (connection ID, key bytes 0 to 7, key bytes 8 to 15) are read
 at the flow index before issue. An install writes them at its issue, so a
@@ -239,19 +239,31 @@ its frame length from the IP header when it reaches ``tlast``:
   start-of-frame beat after its first.
 
 A bad frame that holds a slot sends an error close (flow index, oldest slot of
-its batch) to the context pipeline. Egress keeps one error close outstanding
-at a time, and the decision stage reports when it has been decided. While it
-is outstanding, a close event whose oldest slot equals the error close's oldest
-slot waits. Without this hold the batch could complete, its slots could come
-back through the host and the free list, and a new batch of the same flow could
-open with the same oldest slot before the error close is decided, which would
-then close the new batch (see Model checks). The kept-back op-close entry
-guarantees that the error close can always issue, so the hold cannot deadlock.
-Two cases need no error close at all. A bad frame that closed its own batch as
-the 15th segment raises none, because its batch is already closed. And if a
-close with the same oldest slot is ready to leave before the error close has
-issued, that close has already ended the batch, so egress withdraws the error
-close instead of waiting for it.
+its batch) to the context pipeline. Egress keeps the error closes in a table
+of four entries (``ERR_DEPTH``). An entry is written when the bad frame
+completes and stays live until the decision stage reports it decided on
+``err_done``. Waiting entries issue lowest index first, which need not be the
+order in which they were written. The pipeline decides them in issue order, so
+a FIFO of issued indices tells egress which entry each ``err_done`` frees. A
+bad frame waits at egress only while all four entries are live. An error close
+takes about 25 cycles from raise to decision, so at the stated rate of one
+eligible packet per 11 cycles, even with every batched frame bad, two to three
+entries are live and the port is not held back. A bad frame that closed its
+own batch as the 15th segment raises no error close, because its batch is
+already closed.
+
+While an entry is live, every close whose oldest slot equals the entry's oldest
+slot waits, whether it is an op close or a frame's own close. Without this hold
+the batch could complete, its slots could come back through the host and the
+free list, and a new batch of the same flow could open with the same oldest
+slot before the error close is decided, which would then close the new batch
+(see Model checks). A held close that is otherwise ready to leave has already
+been decided and has ended the batch of every entry with its oldest slot. Each
+such entry that has not issued yet is therefore dropped, so that it never waits
+for op-close space behind the close it holds. An entry that has issued is never
+dropped, because its decision is still on its way and would meet any new batch
+that reuses the slot. The close waits for that decision instead, which always
+comes, because an issued error close has its op-close entry reserved.
 
 Close events go out on ``evt_close_*`` in decision order, a packet's own close
 before the op closes that follow it. An op close (sweeper visit, install or
@@ -275,7 +287,7 @@ rx to ctx          ``hdr_*``               one QUIC header (frame tag, eligible,
 ctx to frame queue ``dec_*``               one decision per QUIC header, no back-pressure (tag,
                                            batched, slot, previous slot, flow, oldest slot, close)
 egress to ctx      ``err_*``               error close (flow, oldest slot), valid and ready
-ctx to egress      ``err_done``            the outstanding error close has been decided
+ctx to egress      ``err_done``            the oldest issued error close has been decided
 ctx to egress      ``opc_*``               op closes in decision order, each with the oldest frame
                                            whose header had not issued at the op's issue
 ring node to ctx   ``inst_*``, ``cfg_*``   install or remove, ``SWEEP`` (``UDP_PORT`` goes to rx)
@@ -375,7 +387,11 @@ request-acknowledge crossing (``rsc_req_ack``) with the address and data held
 on the ring side. A core register answers with an error response while the
 synchronised ready flag is low, which covers the core reset, the clear walk
 and the free-list build. An ``INSTALL`` write is passed to the context pipeline
-on ``inst_*`` and acknowledged when the issue stage has taken it.
+on ``inst_*`` and acknowledged in the same core cycle, once the ring node
+holds it. It then waits in the context pipeline for its place in the decision
+order, which can take as long as the receive port or egress stalls, so the
+response cannot wait for it. An ``INSTALL`` that arrives while an earlier one
+still waits there is answered with an error response and has no effect.
 
 Floorplan
 ---------
@@ -636,6 +652,8 @@ partition rate              one eligible packet per 11 cycles against one mask p
                             10 cycles (``ROUND_SLICES`` 1)
 issue slots                 one op per 2 cycles, with one eligible packet and one     4 of 5 slots free
                             sweeper visit per 11 cycles (stated rate, ``SWEEP`` 16)
+error close table           4 entries against one bad batched frame per 11 cycles,    1 entry, with 3
+                            each live for about 25 cycles from raise to decision      live at most
 link SRAM accesses          per pair and 11 cycles: 2 pops, 2 link writes, at most    5 of 11 cycles
                             2 splices
 free-list sequencer         2 pops of 2 cycles and 2 splices of 1 cycle per 11 cycles 5 of 11 cycles
@@ -720,12 +738,13 @@ a state from which no rule leads anywhere else.
 ==================== ============= ============== ======== ===================================
 Model                States        Rules fired    Time     Result
 ==================== ============= ============== ======== ===================================
-``ctx_pipeline``     5,140,462     18,866,168     10-22 s  no error, no deadlock
-``slot_life``        455,378       2,933,315      11-12 s  no error, no deadlock, liveness holds
+``ctx_pipeline``     5,140,462     18,866,168     38 s     no error, no deadlock
+``slot_life``        1,747,233     17,238,299     150 s    no error, no deadlock, liveness holds
 ==================== ============= ============== ======== ===================================
 
-The times are for the machine on which the plan was written, with 15 verifier
-threads.
+The times are for the machine on which the plan was written, with verifiers
+built with ``--threads 4``. Most of the slot life cycle model's time goes to the
+liveness proof, which runs on one thread after the search.
 
 Context pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -780,26 +799,40 @@ releases them in any order. A core reset can happen in any state. It rebuilds
 the free list, clears ``SLOT_ENABLE`` and marks the host's batches as stale,
 while a release that the host is still offering survives it. The host may
 release a stale batch until it notices the reset, then drops its stale batches
-and sets ``SLOT_ENABLE``. Bad frames send error closes, from the open batch or
-from a batch whose close event still waits.
+and sets ``SLOT_ENABLE``.
+
+Each partition has a table of two error closes. A bad frame writes an entry
+for the open batch while no close event waits, or for the batch whose close
+event waits, because a bad frame leaves egress after every close decided before
+it. Waiting entries issue in any order and carry their oldest slot into the
+pipeline, which decides them in issue order and frees their entries by index. A
+close event waits while any live entry has its oldest slot, and a waiting entry
+is dropped when the close event that it holds is the next to leave.
 
 Each message is checked on arrival against where its slot should be, so a
 message that its state does not expect fails an assertion. The invariants are
 that every slot is in exactly one place and that the free list runs from head
 to tail through exactly the free slots. A pop that finds its slot anywhere but
-on the free list fails, so no slot is handed out twice before its release. The
-liveness property is that from every state the model can reach a state with
-``SLOT_ENABLE`` set and every slot free again.
+on the free list fails, so no slot is handed out twice before its release. An
+error close decision that finds an open batch with its oldest slot checks that
+it is the batch with the bad frame, and a dropped entry checks that its batch
+has closed. The liveness property is that from every state the model can reach
+a state with ``SLOT_ENABLE`` set and every slot free again.
 
 The sizes are 4 slots, slot queues of 2, a count limit of 2, link event FIFOs
-of 2, a completion FIFO of 2 and one error close at a time per partition. A
-first version, with slot queues of 1 and no error closes, took 26 million
-states and 327 s. Making the host's bookkeeping entries a symmetric type
-halved that, and undefining the next pointer of a slot when it is popped,
-which had kept its stale value, brought it to about 150,000 states. The slot
-queues of 2 and the error closes were added after that.
+of 2, a completion FIFO of 2 and two error closes per partition, the smallest
+table in which they collide. A first version, with slot queues of 1 and no
+error closes, took 26 million states and 327 s. Making the host's bookkeeping
+entries a symmetric type halved that, and undefining the next pointer of a
+slot when it is popped, which had kept its stale value, brought it to about
+150,000 states. The slot queues of 2 and the error closes were added after
+that. The partitions and the error close entries are symmetric types as well.
 
-The model found one fault in the plan and confirmed four rules by failing
+With one flow per partition, the live entries of a partition always share their
+oldest slot. The model leaves out the op-close FIFO and its reservations, and
+the order of frames and closes at egress beyond the rule above.
+
+The model found one fault in the plan and confirmed five rules by failing
 without them. The state counts at an error, here and for the context pipeline,
 are from verifiers built with ``--threads 1``, because with more threads the
 count changes from run to run. ``make model-faults`` applies each change, kept
@@ -809,20 +842,24 @@ state count at the error.
 ============================ ==================================================================
 Change to the model          What the model found (states to the error)
 ============================ ==================================================================
-close event held while an    A batch with a bad frame closes and completes, the host releases
-error close is outstanding   it at once, the spliced slot is popped again and opens a new batch
-removed                      of the same flow as its oldest slot, and the late error close then
-                             closes the new batch (11,997). This is why egress holds the close
-                             event, a change to the plan.
+close event held while an    A batch closes, a bad frame of it sends an error close that issues,
+error close is outstanding   and the batch completes. The host releases it at once, the spliced
+removed                      slot is popped again and opens a new batch of the same flow as its
+                             oldest slot, and the late error close then closes the new batch
+                             (59,540). This is why egress holds the close event, a change to the
+                             plan.
+close event held only by     The same sequence, because the issued error close no longer holds
+error closes that have not   the close event (48,818). This is why an issued entry holds the
+issued                       close event until its decision.
 splice allowed during a pop  A pop reads the head, a release splices a batch onto the head, and
-                             the pop's head update drops the batch from the free list (1,062).
+                             the pop's head update drops the batch from the free list (1,757).
 close event taken before     A close event overtakes its link event, and the late link event
 earlier link events          writes the entry of a slot that has already left for the host
-                             (116).
+                             (139).
 releases spliced before      A release from before the core reset is spliced onto the rebuilt
-``SLOT_ENABLE``              free list, which already holds its slots (1,062).
+``SLOT_ENABLE``              free list, which already holds its slots (1,757).
 host sets ``SLOT_ENABLE``    The stale release still offered on the stream is taken after the
-with a stale release offered enable and corrupts the free list (2,749). This is a rule for the
+with a stale release offered enable and corrupts the free list (5,739). This is a rule for the
                              host, given in the integration notes.
 ============================ ==================================================================
 

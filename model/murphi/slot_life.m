@@ -6,13 +6,15 @@ const
   COUNT_MAX: 2;    -- segments at which a batch closes
   LDEPTH: 2;       -- link event FIFO of a partition
   CDEPTH: 2;       -- completion FIFO
+  ERRORS: 2;       -- error close table of a partition
 
 type
   Slot: 0..NSLOT-1;
-  Part: 0..1;
+  Part: scalarset(2);
   Count: 0..COUNT_MAX;
   Segments: 1..COUNT_MAX;
   Entry: scalarset(NSLOT);   -- host bookkeeping entry, one per batch it can hold
+  ErrorEntry: scalarset(ERRORS);
 
   -- where a slot is, kept beside the design to check it
   Place: enum { FREE, POPPING, SUPPLIED, QUEUED, OPEN, CLOSED, HELD, RELEASING };
@@ -28,6 +30,20 @@ type
     prev: Slot;
   end;
 
+  ErrorClose: record
+    live: boolean;       -- from the bad frame until decided or dropped
+    issued: boolean;
+    oldest: Slot;
+    batch_open: boolean; -- the batch with the bad frame is still open (check only)
+  end;
+
+  -- issued error close on its way to the decision stage
+  ErrorOp: record
+    entry: ErrorEntry;
+    oldest: Slot;
+    batch_open: boolean; -- check only
+  end;
+
   Partition: record
     supply_valid: boolean;
     supply: Slot;
@@ -40,9 +56,9 @@ type
     link_fill: 0..LDEPTH;
     close_valid: boolean;
     close: Batch;
-    error_valid: boolean;  -- an error close on its way to the decision stage
-    error_oldest: Slot;
-    error_live: boolean;   -- the batch with the bad frame is still open (check only)
+    errors: array [ErrorEntry] of ErrorClose;
+    pipeline: array [0..ERRORS-1] of ErrorOp;  -- decided in issue order
+    pipeline_fill: 0..ERRORS;
   end;
 
   Held: record
@@ -79,7 +95,7 @@ var
 
   place: array [Slot] of Place;
 
-procedure ResetCore();
+procedure ResetCore(first: Part);
 begin
   for p: Part do
     undefine part[p];
@@ -88,7 +104,10 @@ begin
     part[p].open := 0;
     part[p].link_fill := 0;
     part[p].close_valid := false;
-    part[p].error_valid := false;
+    for e: ErrorEntry do
+      part[p].errors[e].live := false;
+    end;
+    part[p].pipeline_fill := 0;
   end;
 
   -- free-list build, every slot in order
@@ -105,7 +124,7 @@ begin
   free_tail := NSLOT - 1;
   built := false;
   enable := false;
-  turn := 0;
+  turn := first;
   pop_busy := false;
   undefine pop_slot;
   undefine pop_last;
@@ -203,9 +222,30 @@ begin
   part[p].open := 0;
   undefine part[p].newest;
   undefine part[p].oldest;
-  if part[p].error_valid then
-    part[p].error_live := false;
+  for e: ErrorEntry do
+    if part[p].errors[e].live then
+      part[p].errors[e].batch_open := false;
+    end;
   end;
+  for k: 0..ERRORS-1 do
+    if k < part[p].pipeline_fill then
+      part[p].pipeline[k].batch_open := false;
+    end;
+  end;
+end;
+
+procedure FreeError(p: Part; e: ErrorEntry);
+begin
+  undefine part[p].errors[e];
+  part[p].errors[e].live := false;
+end;
+
+-- egress holds a close while an error close with its oldest slot is live
+function CloseHeld(p: Part): boolean;
+begin
+  return exists e: ErrorEntry do
+    part[p].errors[e].live & part[p].errors[e].oldest = part[p].close.oldest
+  endexists;
 end;
 
 -- walk a batch from its newest slot, check every segment and move it
@@ -227,36 +267,40 @@ begin
   end;
 end;
 
-startstate
-begin
-  ResetCore();
-  for h: Entry do
-    undefine held[h];
-    held[h].valid := false;
-  end;
-  rel_valid := false;
-  undefine rel_stale;
-  undefine rel;
-  cleanup := true;
-  noticed := true;
-end;
-
--- core reset, which the host state and a waiting release survive
-rule "core reset"
-  true
-==>
-begin
-  ResetCore();
-  for h: Entry do
-    if held[h].valid then
-      held[h].stale := true;
+-- The partitions are a symmetric type, so a reset may start the alternation with
+-- either one.
+ruleset first: Part do
+  startstate
+  begin
+    ResetCore(first);
+    for h: Entry do
+      undefine held[h];
+      held[h].valid := false;
     end;
+    rel_valid := false;
+    undefine rel_stale;
+    undefine rel;
+    cleanup := true;
+    noticed := true;
   end;
-  if rel_valid then
-    rel_stale := true;
+
+  -- core reset, which the host state and a waiting release survive
+  rule "core reset"
+    true
+  ==>
+  begin
+    ResetCore(first);
+    for h: Entry do
+      if held[h].valid then
+        held[h].stale := true;
+      end;
+    end;
+    if rel_valid then
+      rel_stale := true;
+    end;
+    cleanup := true;
+    noticed := false;
   end;
-  cleanup := true;
-  noticed := false;
 end;
 
 rule "host notices the reset"
@@ -276,7 +320,7 @@ end;
 -- pop, which reads the head entry and then moves the head on
 rule "pop starts"
   built & enable & !pop_busy & !free_empty
-  & (!part[0].supply_valid | !part[1].supply_valid)
+  & exists q: Part do !part[q].supply_valid endexists
 ==>
 begin
   assert place[free_head] = FREE "slot handed out twice";
@@ -290,7 +334,7 @@ begin
 end;
 
 rule "pop ends"
-  pop_busy & (!part[0].supply_valid | !part[1].supply_valid)
+  pop_busy & exists q: Part do !part[q].supply_valid endexists
 ==>
 var
   p: Part;
@@ -304,13 +348,19 @@ begin
   end;
 
   -- alternate between the partitions when both have room
-  if !part[0].supply_valid & !part[1].supply_valid then
+  if forall q: Part do !part[q].supply_valid endforall then
     p := turn;
-    turn := 1 - turn;
-  elsif !part[0].supply_valid then
-    p := 0;
+    for q: Part do
+      if q != p then
+        turn := q;
+      end;
+    end;
   else
-    p := 1;
+    for q: Part do
+      if !part[q].supply_valid then
+        p := q;
+      end;
+    end;
   end;
   part[p].supply_valid := true;
   part[p].supply := pop_slot;
@@ -374,7 +424,7 @@ ruleset p: Part do
     end;
   end;
 
-  -- mismatch, age, install or error closes the open batch
+  -- mismatch, age or install closes the open batch
   rule "batch closes"
     part[p].open > 0 & !part[p].close_valid
   ==>
@@ -382,39 +432,76 @@ ruleset p: Part do
     CloseOpen(p);
   end;
 
-  -- A bad frame of the open batch, or of the batch whose close event waits for
-  -- its last beat, sends an error close that names the batch's oldest slot.
-  rule "bad frame in the open batch"
-    part[p].open > 0 & !part[p].error_valid
-  ==>
-  begin
-    part[p].error_valid := true;
-    part[p].error_oldest := part[p].oldest;
-    part[p].error_live := true;
+  -- A bad frame leaves egress after every close decided before it, so its error
+  -- close names either the open batch, with no close waiting, or the batch whose
+  -- close waits.
+  ruleset e: ErrorEntry do
+    rule "bad frame in the open batch"
+      part[p].open > 0 & !part[p].close_valid & !part[p].errors[e].live
+    ==>
+    begin
+      part[p].errors[e].live := true;
+      part[p].errors[e].issued := false;
+      part[p].errors[e].oldest := part[p].oldest;
+      part[p].errors[e].batch_open := true;
+    end;
+
+    rule "bad frame in the closing batch"
+      part[p].close_valid & !part[p].errors[e].live
+    ==>
+    begin
+      part[p].errors[e].live := true;
+      part[p].errors[e].issued := false;
+      part[p].errors[e].oldest := part[p].close.oldest;
+      part[p].errors[e].batch_open := false;
+    end;
+
+    -- waiting error closes issue in any order
+    rule "error close issued"
+      part[p].errors[e].live & !part[p].errors[e].issued
+    ==>
+    begin
+      part[p].errors[e].issued := true;
+      part[p].pipeline[part[p].pipeline_fill].entry := e;
+      part[p].pipeline[part[p].pipeline_fill].oldest := part[p].errors[e].oldest;
+      part[p].pipeline[part[p].pipeline_fill].batch_open := part[p].errors[e].batch_open;
+      part[p].pipeline_fill := part[p].pipeline_fill + 1;
+    end;
+
+    -- A close event held by a waiting error close is already decided and has
+    -- closed that error close's batch, so the error close is dropped.
+    rule "error close dropped"
+      part[p].errors[e].live & !part[p].errors[e].issued & part[p].close_valid
+      & part[p].errors[e].oldest = part[p].close.oldest
+    ==>
+    begin
+      assert !part[p].errors[e].batch_open "error close dropped while its batch is open";
+      FreeError(p, e);
+    end;
   end;
 
-  rule "bad frame in the closing batch"
-    part[p].close_valid & !part[p].error_valid
-  ==>
-  begin
-    part[p].error_valid := true;
-    part[p].error_oldest := part[p].close.oldest;
-    part[p].error_live := false;
-  end;
-
-  -- error close decided, acting only on an open batch with that oldest slot
+  -- Error close decided, acting only on an open batch with that oldest slot. Its
+  -- table entry is freed by index.
   rule "error close decided"
-    part[p].error_valid
-    & !(part[p].open > 0 & part[p].oldest = part[p].error_oldest & part[p].close_valid)
+    part[p].pipeline_fill > 0
   ==>
+  var
+    op: ErrorOp;
   begin
-    if part[p].open > 0 & part[p].oldest = part[p].error_oldest then
-      assert part[p].error_live "error close hit a newer batch that reuses the slot";
+    op := part[p].pipeline[0];
+    if part[p].open > 0 & part[p].oldest = op.oldest then
+      assert op.batch_open "error close hit a newer batch that reuses the slot";
+      assert !part[p].close_valid "error close found a close waiting";
       CloseOpen(p);
     end;
-    part[p].error_valid := false;
-    undefine part[p].error_oldest;
-    undefine part[p].error_live;
+    FreeError(p, op.entry);
+    for k: 0..ERRORS-1 do
+      if k + 1 < part[p].pipeline_fill then
+        part[p].pipeline[k] := part[p].pipeline[k + 1];
+      end;
+    end;
+    part[p].pipeline_fill := part[p].pipeline_fill - 1;
+    undefine part[p].pipeline[part[p].pipeline_fill];
   end;
 
   -- link event writes the new segment's entry
@@ -439,10 +526,10 @@ ruleset p: Part do
   end;
 
   -- A close event becomes a completion after every earlier link event, and egress
-  -- holds it while an error close for the same batch is undecided.
+  -- holds it while an error close for the same batch is live.
   rule "close event"
     part[p].close_valid & part[p].link_fill = 0 & cpl_fill < CDEPTH
-    & !(part[p].error_valid & part[p].error_oldest = part[p].close.oldest)
+    & !CloseHeld(p)
   ==>
   begin
     MoveBatch(part[p].close, OPEN, CLOSED);
