@@ -876,7 +876,10 @@ every batch from the host-write and completion streams alone, checks every
 frame's bytes, descriptor and sequence number against the reference model, and
 checks that no slot is handed out again before its release. Each run is
 selected with ``+test=NAME``. Every run ends with every batch closed, every
-completion checked and the counters read back over the ring.
+completion checked and the counters read back over the ring. In every run each
+ring response must leave within 200 ``ring_clk`` cycles of the cycle
+``ring_in`` took its request, and an ``INSTALL`` answered with an error
+response is written again.
 
 =================== ======================================================================
 Run                 What it covers
@@ -888,13 +891,22 @@ Run                 What it covers
                     least 90.9), and gives the activity for power.
 ``errors``          Frames with the MAC error bit, frames that end before or run past
                     their frame length, passing jumbo frames longer than 64 beats, and
-                    every row of the decision table.
+                    every row of the decision table. Then 192 256-byte segments of 16
+                    flows per port at one per 12 cycles, with the MAC error bit on
+                    every segment of port 0, three in four on port 1, one in two on
+                    port 2 and one in four on port 3, and ``rx_tready`` never low.
 ``install``         Flow installs and removals during traffic and over open batches.
                     Then, at ``SWEEP`` 1 on port 0, 39 installs over an open batch
                     written 0 to 12 cycles after the first beat of one of its
-                    flow's segments, each of which must join the old batch.
+                    flow's segments, each of which must join the old batch. Then an
+                    ``INSTALL`` on partition 3 while the MAC holds a frame's header
+                    back for 3,200 cycles after its first beat.
 ``sweeper``         Sweeper visits colliding with packets of the same flow, and batches
-                    aged out at the fastest sweep.
+                    aged out at the fastest sweep. Then, with ``hw1_tready`` held low and
+                    a frame waiting at port 3's egress, 24 one-segment batches aged out
+                    at ``SWEEP`` 1 and an ``INSTALL`` for a 25th flow behind their
+                    closes, written again while it still waits, so that it is refused
+                    and then taken.
 ``stalls``          Host-write stalls while same-flow packets arrive, then a stalled
                     completion stream until the completion FIFO fills and ``rx_tready``
                     falls.

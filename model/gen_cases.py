@@ -57,6 +57,7 @@ class Frame:
         self.may_pass = False
         self.error_lag = 0
         self.repeat = 1
+        self.pause = False
         self.out = None
         self.head = None
         self.gid = 0
@@ -388,6 +389,7 @@ class Scenario:
             word |= int(f.head.quic) << 211
             if batch is not None:
                 word |= batch.frames[0] << 212
+            word |= int(f.pause) << 228
             word |= (f.repeat - 1) << 232
             if f.may_pass:
                 assert opener and len(batch.frames) == 1, "only a one-segment batch may miss its slot"
@@ -600,8 +602,31 @@ def errors():
     s.quic(before, 342, udp_len=2356, gap=settle)
     s.quic(before, 342, gap=100)
     s.quic(before, 120)
+    _bad_rate(s)
     _interleave(s)
     s.write()
+
+
+# The last phase of errors sends one eligible packet every 12 cycles per port, as in ctx_collide,
+# with a MAC error on the last beat of 4, 3, 2 and 1 segments in 4 on ports 0 to 3. The error
+# closes take decision slots between the packets. Token 1 starts the phase, and its flows are
+# installed during the traffic ahead of it, one staging write each.
+BAD_RATE_SEGMENTS = 192
+BAD_IN_FOUR = [4, 3, 2, 1]
+
+
+def _bad_rate(s):
+    steady = [[s.new_flow(p) for _ in range(RATE_FLOWS)] for p in range(4)]
+    s.tokens = 1
+    for p in range(4):
+        first = next(it[1] for it in s.items if it[0] == "frame" and it[1].port == p)
+        for f in steady[p]:
+            f.key = s.key_base[p]
+            s.install(f, after=first)
+    for k in range(BAD_RATE_SEGMENTS):
+        for p in range(4):
+            bad = (k + k // RATE_FLOWS) % 4 < BAD_IN_FOUR[p]
+            s.quic(steady[p][k % RATE_FLOWS], 256, gap=4, wait_token=1 if k == 0 else 0, mac_error=bad)
 
 
 def _interleave(s):
@@ -703,6 +728,21 @@ def install():
         segment = _queued_segment(s, new, stranger, INSTALL_QUEUE, gap, wait_token=item.token)
         segment.may_pass = True
     _install_order(s)
+    # The MAC holds back the rest of a segment's header after its first beat, and meanwhile an
+    # install for another index of the partition goes in.
+    held = s.new_flow(3)
+    s.install(held)
+    s.quic(held, 256)
+    segment = s.quic(held, 256)
+    segment.pause = True
+    fresh = s.new_flow(3)
+    item = s.install(fresh, after=segment)
+    item.follow = True
+    s.quic(held, 256)
+    s.quic(fresh, 256, wait_token=item.token)
+    s.quic(fresh, 256)
+    s.quic(fresh, 64)
+    assert s.tokens < 256
     _interleave_keep_installs(s)
     s.write()
 
@@ -946,7 +986,19 @@ def sweeper():
     for k, f in enumerate(aging):
         segment = _queued_segment(s, f, stranger, SWEEP_QUEUE, SWEEP_GAP if k == 0 else 0)
         segment.may_split = True
-    s.tokens = 7
+    # Port 3's 24 flows each open a batch, which ages while a short frame waits in the egress
+    # behind a host-write hold. Then a 25th flow is installed, and its packets follow.
+    s.event(3, "age")
+    for k, f in enumerate(flows[3]):
+        s.quic(f, 256, wait_token=8 if k == 0 else 0)
+    s.event(3, "age", [f.index for f in flows[3]])
+    plug = s.plain(3, 64, "udp", wait_token=9)
+    s.tokens = 9
+    late = s.new_flow(3)
+    item = s.install(late, after=plug)
+    s.quic(late, 256, wait_token=item.token)
+    s.quic(late, 256)
+    s.quic(late, 64)
     s.write()
 
 

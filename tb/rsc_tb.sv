@@ -21,6 +21,9 @@ module rsc_tb;
   // the free-list build writes 2048 link entries, one a cycle, before any beat or release may be taken
   localparam int FREE_LIST_BUILD = 2048;
   localparam int WARMUP_FRAMES = 64;
+  localparam int INSTALL_TRIES = 100;
+  // host-write hold after an install behind held closes, about 280 ring cycles
+  localparam int INSTALL_HOLD = 3000;
   localparam real RING_PERIOD_NS = 10.0;
 
   logic clk;
@@ -269,6 +272,7 @@ module rsc_tb;
   bit ring_accepted;
   bit ring_answered;
   bit ring_dropped;
+  bit ring_lost;
   bit ring_now;
   // a token that is set when the ring takes the next request, 0 for none
   int accept_token;
@@ -276,8 +280,10 @@ module rsc_tb;
   int install_writing;
   // SLOT_ENABLE bits that a write across a ring reset set before bring-up
   logic [1:0] enabled_early;
+  logic [47:0] ring_request;
   logic [47:0] ring_response;
   logic [31:0] stage_cache [5][6];
+  int install_refused;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -298,6 +304,11 @@ module rsc_tb;
       end else if (!ring_waiting) begin
         error($sformatf("ring response %h with no request outstanding", ring_out_data));
       end else begin
+        if (ring_cycle - ring_accept_cycle > RING_RESPONSE_LIMIT) begin
+          error($sformatf("ring response to node %0d addr %h (write %0d) left %0d ring cycles after ring_in took the request, more than %0d",
+                          ring_request[44:42], ring_request[41:32], ring_request[45], ring_cycle - ring_accept_cycle,
+                          RING_RESPONSE_LIMIT));
+        end
         ring_response = ring_out_data;
         ring_answer_ns = $realtime;
         ring_answered = 1'b1;
@@ -313,6 +324,7 @@ module rsc_tb;
       end
       ring_waiting = 1'b1;
       ring_accepted = 1'b1;
+      ring_request = ring_in_data;
       ring_accept_cycle = ring_cycle;
       ring_accept_core = cycle;
       ring_accept_ns = $realtime;
@@ -327,9 +339,12 @@ module rsc_tb;
     end else if (ring_waiting && ring_in_ready === 1'b1) begin
       error("ring_in_ready high before the response was sent");
     end
-    if (ring_waiting && ring_cycle - ring_accept_cycle > 200) begin
-      error("no ring response within 200 ring cycles");
+    // a late response is reported with its delay when it comes, a missing one here
+    if (ring_waiting && ring_cycle - ring_accept_cycle > 10 * RING_RESPONSE_LIMIT) begin
+      error($sformatf("no ring response to node %0d addr %h within %0d ring cycles",
+                      ring_request[44:42], ring_request[41:32], 10 * RING_RESPONSE_LIMIT));
       ring_waiting = 1'b0;
+      ring_lost = 1'b1;
     end
     if (ring_reset_age > 3 && ring_in_ready !== 1'b0) begin
       error("ring_in_ready is not low during the ring reset");
@@ -368,20 +383,21 @@ module rsc_tb;
     end
     ring_accepted = 1'b0;
     ring_answered = 1'b0;
+    ring_lost = 1'b0;
     ring_in_data = {2'd1, write, 3'(node), 10'(addr), data};
     ring_in_valid = 1'b1;
     while (!ring_accepted && !ring_dropped) begin
       @(negedge ring_clk);
     end
     ring_in_valid = 1'b0;
-    while (!ring_answered && !ring_dropped) begin
+    while (!ring_answered && !ring_dropped && !ring_lost) begin
       @(negedge ring_clk);
     end
     if (verbose) begin
       $display("ring node %0d addr %h write %0d: accepted at ring cycle %0d, answered %0d cycles later",
                node, addr, write, ring_accept_cycle, ring_cycle - ring_accept_cycle);
     end
-    if (ring_dropped) begin
+    if (ring_dropped || ring_lost) begin
       kind = KIND_DROPPED;
       rdata = '0;
     end else begin
@@ -501,36 +517,42 @@ module rsc_tb;
     end
   endtask
 
-  // the ring master notes when the write is taken and answered
+  // The ring master notes when the write is taken and answered. An INSTALL answered with an error
+  // had no effect, because the partition still held an earlier install, so we write it again.
   task automatic install_write(input install_t r, output int kind);
     logic [31:0] rdata;
-    install_writing = r.number;
-    ring_access(r.node, INSTALL, 1'b1, {23'd0, r.remove, 8'(r.index)}, kind, rdata);
-    install_writing = -1;
+    int refused;
+    refused = 0;
+    forever begin
+      install_writing = r.number;
+      ring_access(r.node, INSTALL, 1'b1, {23'd0, r.remove, 8'(r.index)}, kind, rdata);
+      install_writing = -1;
+      if (kind != KIND_ERROR || refused == INSTALL_TRIES) begin
+        break;
+      end
+      refused++;
+      install_refused++;
+      repeat (4) @(negedge ring_clk);
+    end
+    if (refused != 0) begin
+      $display("INSTALL of index %0d at node %0d answered with an error %0d times before it was taken", r.index, r.node, refused);
+    end
     if (kind != KIND_RESPONSE) begin
       install_taken_ns[r.number] = 0.0;
       install_answered_ns[r.number] = 0.0;
     end
   endtask
 
-  task automatic install_flow(input install_t r, input bit retry);
+  task automatic install_flow(input install_t r);
     int kind;
     stage_flow(r);
     // some frames are timed from the cycle the ring takes the INSTALL write
     if (r.early) begin
       accept_token = r.token;
     end
-    forever begin
-      install_write(r, kind);
-      if (kind == KIND_RESPONSE) begin
-        break;
-      end
-      if (!retry) begin
-        error($sformatf("install at node %0d index %0d: kind %0d", r.node, r.index, kind));
-        break;
-      end
-      wait_ready(r.node, 1);
-      retry = 1'b0;
+    install_write(r, kind);
+    if (kind != KIND_RESPONSE) begin
+      error($sformatf("install at node %0d index %0d: kind %0d", r.node, r.index, kind));
     end
   endtask
 
@@ -590,16 +612,18 @@ module rsc_tb;
       end
       first_edge = aim - remainder - real'(lead) * clock_period_ns;
 
+      // The gate process gets its own copies, because Verilator shares the task variables that a
+      // forked branch reads between concurrent calls.
       fork
+        automatic int gate = r.gate;
+        automatic real release_ns = first_edge - clock_period_ns + 0.1;
         begin
-          #(first_edge - clock_period_ns + 0.1 - $realtime);
-          token_done[r.gate] = 1'b1;
+          #(release_ns - $realtime);
+          token_done[gate] = 1'b1;
         end
-        begin
-          #(ring_edge - 7.5 - $realtime);
-          install_write(r, kind);
-        end
-      join
+      join_none
+      #(ring_edge - 7.5 - $realtime);
+      install_write(r, kind);
     end
     if (kind != KIND_RESPONSE) begin
       error($sformatf("install at node %0d index %0d: kind %0d", r.node, r.index, kind));
@@ -621,7 +645,7 @@ module rsc_tb;
         if (installs[i].register_write) begin
           ring_write(node, installs[i].index, installs[i].cid[31:0]);
         end else begin
-          install_flow(installs[i], 1'b0);
+          install_flow(installs[i]);
         end
         token_done[installs[i].token] = 1'b1;
       end
@@ -668,7 +692,7 @@ module rsc_tb;
     end
     for (int i = 0; i < install_total; i++) begin
       if (installs[i].epoch == ep && installs[i].after == 0 && !installs[i].probe) begin
-        install_flow(installs[i], 1'b0);
+        install_flow(installs[i]);
       end
     end
 
@@ -854,12 +878,53 @@ module rsc_tb;
   endtask
 
   task automatic run_errors;
+    int start [4];
+    int count;
+    int bad;
+    longint first;
+    longint last;
     sweep_value = 0;
     release_delay = '{150, 150};
     bring_up(0);
+    start_install_threads(0);
     traffic_on = 1'b1;
+    wait_phase(1);
+
+    // the phase's flows go in during the traffic ahead of it
+    for (int i = 0; i < install_total; i++) begin
+      while (installs[i].after != 0 && !token_done[installs[i].token]) begin
+        @(negedge clk);
+      end
+    end
+
+    // One eligible packet every 12 cycles per port, with MAC errors on some or all of them, must
+    // never lower rx_tready.
+    release_delay = '{100, 100};
+    release_spread = '{2900, 2900};
+    for (int p = 0; p < 4; p++) begin
+      start[p] = first_waiting(p, 1);
+    end
+    ready_watch = 1'b1;
+    token_done[1] = 1'b1;
     drain();
+    ready_watch = 1'b0;
     check_counters(0);
+
+    for (int p = 0; p < 4; p++) begin
+      count = list_size[0][p] - start[p];
+      bad = 0;
+      for (int k = start[p]; k < list_size[0][p]; k++) begin
+        bad += frames[port_list[0][p][k]].mac_error;
+      end
+      first = first_beat_time[port_list[0][p][start[p]]];
+      last = first_beat_time[port_list[0][p][list_size[0][p] - 1]];
+      $display("port %0d: %0d segments, %0d with a MAC error, one every %0.2f cycles, rx_tready low for %0d cycles",
+               p, count, bad, real'(last - first) / real'(count - 1), ready_low[p]);
+      if (ready_low[p] != 0) begin
+        error($sformatf("port %0d with MAC errors on %0d of %0d segments: rx_tready low for %0d cycles from cycle %0d, with one eligible packet every 12 cycles",
+                        p, bad, count, ready_low[p], ready_low_first[p]));
+      end
+    end
   endtask
 
   task automatic run_install;
@@ -885,12 +950,21 @@ module rsc_tb;
     early = 0;
     joined = 0;
     for (int i = 0; i < install_total; i++) begin
-      if (installs[i].gate != 0 || installs[i].follow) begin
+      if ((installs[i].gate != 0 || installs[i].follow) && frames[installs[i].after - 1].flow == installs[i].index) begin
         segment = installs[i].after - 1;
         if (first_beat_ns[segment] < install_taken_ns[i]) begin
           early++;
           joined += took_slot[segment];
         end
+      end
+    end
+
+    // an install behind a held header must be taken while the MAC still holds it
+    for (int i = 0; i < install_total; i++) begin
+      segment = installs[i].after - 1;
+      if (installs[i].follow && frames[segment].pause && install_taken_cycle[i] > first_beat_time[segment] + MAC_PAUSE) begin
+        error($sformatf("INSTALL of index %0d taken %0d cycles after the first beat of frame %0d, after the MAC resumed it",
+                        installs[i].index, install_taken_cycle[i] - first_beat_time[segment], segment));
       end
     end
     $display("%0d segments arrived before their index's INSTALL write, %0d of them joined the old flow's batch", early, joined);
@@ -1237,6 +1311,7 @@ module rsc_tb;
     int stalled [4];
     int fastest [4];
     int plug [4];
+    int late;
     logic [31:0] data;
     sweep_value = 2;
     age_bound_check = 1'b1;
@@ -1267,8 +1342,9 @@ module rsc_tb;
     wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
 
     // Batches of 23 flows per port age behind a long frame that the host holds in the egress.
-    // Their closes take every op-close entry, so an install to partition 0 waits in the core while
-    // a ring reset drops its response, and the next access there must wait for it to finish.
+    // Their closes take every op-close entry while an install to partition 0 is written and a ring
+    // reset follows, so the install waits in the core across the reset. Its response may leave
+    // before the reset or be dropped, and the next access there must still be answered.
     age_bound_check = 1'b0;
     for (int p = 0; p < 4; p++) begin
       plug[p] = first_waiting(p, 4);
@@ -1283,8 +1359,9 @@ module rsc_tb;
         int kind;
         logic [31:0] rdata;
         ring_access(1, INSTALL, 1'b1, {23'd0, 1'b1, 8'(free_index(1))}, kind, rdata);
-        if (kind != KIND_DROPPED) begin
-          error("install held in the core across the ring reset was answered");
+        $display("install held in the core across the ring reset: kind %0d", kind);
+        if (kind == KIND_ERROR) begin
+          error("install held in the core across the ring reset was answered with an error");
         end
       end
     join_none
@@ -1328,10 +1405,51 @@ module rsc_tb;
     // Port 3 alone: single batches age while the flow's next segment waits for the mask unit
     // behind other eligible packets and a short packet of the flow follows it.
     token_done[7] = 1'b1;
+    wait_phase(8);
+    wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
+
+    // Batches of port 3's 24 flows age while a short frame waits in the egress behind a hold of
+    // host-write stream 1, so their closes take the op-close entries. An install of a 25th flow
+    // written then must be answered in time and wait in the core.
+    for (int p = 0; p < 4; p++) begin
+      plug[p] = first_waiting(p, 9);
+    end
+    token_done[8] = 1'b1;
+    wait_out(plug);
+    hw_hold[1] = 1'b1;
+    token_done[9] = 1'b1;
+    repeat (4 * SWEEP_VISITS * slowest_sweep() + AGE_MARGIN) @(negedge clk);
+    late = late_install(4);
+    stage_flow(installs[late]);
+    fork
+      begin
+        repeat (INSTALL_HOLD) @(negedge clk);
+        hw_hold[1] = 1'b0;
+      end
+    join_none
+    install_flow(installs[late]);
+    $display("INSTALL of index %0d behind the held closes answered %0.0f ring cycles after ring_in took it, hw1_tready %s",
+             installs[late].index, (install_answered_ns[late] - install_taken_ns[late]) / RING_PERIOD_NS,
+             hw_hold[1] ? "still held" : "released");
+
+    // the same write again, refused while the first waits or taken as a repeat of it
+    install_flow(installs[late]);
+    token_done[installs[late].token] = 1'b1;
     drain();
     wait_batches_closed(3 * 4 * SWEEP_VISITS * slowest_sweep());
     check_counters(0);
   endtask
+
+  // the one install of the node that the case orders among the frames
+  function automatic int late_install(input int node);
+    for (int i = 0; i < install_total; i++) begin
+      if (installs[i].node == node && installs[i].after != 0) begin
+        return i;
+      end
+    end
+    error($sformatf("no install of node %0d during traffic in the test case", node));
+    return 0;
+  endfunction
 
   // a flow index of the node that no install of the test case uses
   function automatic int free_index(input int node);
@@ -1747,11 +1865,14 @@ module rsc_tb;
     ring_accepted = 1'b0;
     ring_answered = 1'b0;
     ring_dropped = 1'b0;
+    ring_lost = 1'b0;
     ring_now = 1'b0;
     accept_token = 0;
     install_writing = -1;
     enabled_early = 2'b00;
+    ring_request = '0;
     ring_response = '0;
+    install_refused = 0;
     for (int n = 0; n <= 4; n++) begin
       for (int i = 0; i < 6; i++) begin
         stage_cache[n][i] = '0;
@@ -1784,6 +1905,9 @@ module rsc_tb;
       default: error($sformatf("unknown test %s", test));
     endcase
     check_case_order();
+    if (install_refused != 0) begin
+      $display("%0d INSTALL writes were answered with an error and written again", install_refused);
+    end
     $display("checked %0d frames on the host-write streams and %0d completions",
              out_frames[0] + out_frames[1] + out_frames[2] + out_frames[3], completions[0] + completions[1]);
     $display("FIGURE cycles %0d", cycle);

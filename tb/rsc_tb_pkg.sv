@@ -17,6 +17,9 @@ package rsc_tb_pkg;
   localparam int AGE_MARGIN = 300;
   // decision slots are two cycles apart, and a visit waits for each op ahead of it
   localparam int OP_SLOT = 2;
+  // idle cycles after the first beat of a frame marked pause
+  localparam int MAC_PAUSE = 3200;
+  localparam int RING_RESPONSE_LIMIT = 200;
 
   // test case images
   logic [255:0] frame_mem [MAX_FRAMES];
@@ -58,6 +61,7 @@ package rsc_tb_pkg;
     int split_after;
     int split_reason;
     bit may_pass;
+    bit pause;
   } frame_t;
 
   typedef struct {
@@ -265,6 +269,7 @@ package rsc_tb_pkg;
     f.split_after = 0;
     f.may_pass = w[248];
     f.split_reason = int'(w[251:249]);
+    f.pause = w[228];
     return f;
   endfunction
 

@@ -18,6 +18,7 @@ module rsc_tb_rx (
   int beat;
   int beats;
   int gap_left;
+  int pause_left;
   int repeat_left;
   bit active;
   bit stray;
@@ -37,6 +38,7 @@ module rsc_tb_rx (
     stray = 1'b0;
     stray_pending = 1'b0;
     gap_left = 0;
+    pause_left = 0;
     repeat_left = 0;
   end
 
@@ -74,6 +76,9 @@ module rsc_tb_rx (
             gap_left = 0;
           end
         end else begin
+          if (beat == 0 && frames[id].pause) begin
+            pause_left = MAC_PAUSE;
+          end
           beat++;
         end
       end
@@ -113,7 +118,11 @@ module rsc_tb_rx (
     rx_position[port] = position;
     rx_epoch[port] = epoch;
 
-    if (stray) begin
+    // the MAC holds the rest of the frame back
+    if (active && pause_left > 0) begin
+      pause_left--;
+      tvalid = 1'b0;
+    end else if (stray) begin
       tvalid = 1'b1;
       tdata = {8{32'hDEAD_BEEF}};
       tkeep = 32'hFFFF_FFFF;
