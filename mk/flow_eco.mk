@@ -12,7 +12,7 @@ ECO_CORES := 11
 # alone (run 026, +6.0 against +3.0 ps), so the ECO repairs hold to 6 ps.
 PORT_ECO_HOLD_MARGIN := 6
 
-$(eval $(call stage_inputs,rsc_port,eco,flow/rsc_port/eco_clock.tcl flow/common/clock_arrival.tcl flow/common/eco_timing.tcl flow/common/eco_constraints.tcl flow/common/open_design.tcl flow/common/report_corners.tcl,final,'ECO_CORES=$(ECO_CORES) HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN)'))
+$(eval $(call stage_inputs,rsc_port,eco,flow/rsc_port/eco_clock.tcl flow/common/clock_arrival.tcl flow/common/eco_timing.tcl flow/common/eco_route.tcl flow/common/eco_constraints.tcl flow/common/open_design.tcl flow/common/report_corners.tcl,final,'ECO_CORES=$(ECO_CORES) HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN)'))
 
 # The ECO works in place: the routed result is kept as 6_final_pre_eco.*,
 # copied again whenever the final stage has run since, and the ECO always

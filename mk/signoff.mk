@@ -128,10 +128,13 @@ SIGNOFF_STEPS = eco-rsc_port eco-rsc_top correlation-rsc_port correlation-rsc_to
 	flat-timing targets-rsc_port targets-rsc_top idle-power-rsc_port idle-power-rsc_top xcheck scan-sim-rsc_port scan-sim-rsc_top \
 	views-rsc_port views-rsc_top
 
+# SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff signoff-rsc_port signoff-rsc_top
 signoff-rsc_port signoff-rsc_top: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* | tee $(SIGNOFF_OUT)/$*.log
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$* | tee $(SIGNOFF_OUT)/$*.log
 	tail -n 1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS'
 
 signoff:

@@ -3,6 +3,7 @@
 # stock final report and GDS stages follow.
 
 source $::env(RSC_FLOW_DIR)/common/open_design.tcl
+source $::env(RSC_FLOW_DIR)/common/eco_route.tcl
 read_sdc $::env(RSC_ECO_SDC)
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
@@ -198,7 +199,7 @@ foreach net [$block getNets] {
 }
 puts "eco: non-default rule taken off $ndr_nets untouched clock nets"
 # Markers are reported after every pass.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+eco_detailed_route $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log $::env(REPORTS_DIR)/5_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -12,6 +12,7 @@
 
 source $::env(RSC_FLOW_DIR)/common/open_design.tcl
 source $::env(RSC_FLOW_DIR)/common/clock_arrival.tcl
+source $::env(RSC_FLOW_DIR)/common/eco_route.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RSC_ECO_SPEF)
 }
@@ -182,7 +183,7 @@ foreach net [$block getNets] {
 }
 puts "eco clock: non-default rule taken off $ndr_nets clock nets"
 if {$removed > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt -drc_report_iter_step 1 -verbose 1
+    eco_detailed_route $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt
 }
 
 filler_placement $::env(FILL_CELLS)
