@@ -895,6 +895,10 @@ Run                 What it covers
                     flows per port at one per 12 cycles, with the MAC error bit on
                     every segment of port 0, three in four on port 1, one in two on
                     port 2 and one in four on port 3, and ``rx_tready`` never low.
+                    Last, eight open batches per port each take a bad segment that
+                    ends after 3 beats, held back by both host-write streams and then
+                    sent back to back, so that all four error closes are live and the
+                    fifth bad segment waits for room.
 ``install``         Flow installs and removals during traffic and over open batches.
                     Then, at ``SWEEP`` 1 on port 0, 39 installs over an open batch
                     written 0 to 12 cycles after the first beat of one of its

@@ -602,12 +602,13 @@ def errors():
     s.quic(before, 342, udp_len=2356, gap=settle)
     s.quic(before, 342, gap=100)
     s.quic(before, 120)
-    _bad_rate(s)
+    steady = _bad_rate(s)
+    _error_burst(s, steady)
     _interleave(s)
     s.write()
 
 
-# The last phase of errors sends one eligible packet every 12 cycles per port, as in ctx_collide,
+# The next phase of errors sends one eligible packet every 12 cycles per port, as in ctx_collide,
 # with a MAC error on the last beat of 4, 3, 2 and 1 segments in 4 on ports 0 to 3. The error
 # closes take decision slots between the packets. Token 1 starts the phase, and its flows are
 # installed during the traffic ahead of it, one staging write each.
@@ -627,6 +628,26 @@ def _bad_rate(s):
         for p in range(4):
             bad = (k + k // RATE_FLOWS) % 4 < BAD_IN_FOUR[p]
             s.quic(steady[p][k % RATE_FLOWS], 256, gap=4, wait_token=1 if k == 0 else 0, mac_error=bad)
+    return steady
+
+
+# Last, eight of each port's steady flows take one more segment (token BURST_TOKEN) and one short
+# bad segment each (token BURST_TOKEN + 1), which the testbench holds in the egress behind both
+# host-write streams. Released, the bad segments leave one every 3 cycles, faster than their error
+# closes are decided, so the error close table fills and the fifth bad segment waits for room.
+BURST_TOKEN = 80
+BURST_FLOWS = 8
+
+
+def _error_burst(s, steady):
+    assert s.tokens < BURST_TOKEN
+    s.tokens = BURST_TOKEN + 1
+    for p in range(4):
+        for k, f in enumerate(steady[p][:BURST_FLOWS]):
+            s.quic(f, 256, gap=4, wait_token=BURST_TOKEN if k == 0 else 0)
+        # the IP length says 256 bytes, but the frame ends after its third beat
+        for k, f in enumerate(steady[p][:BURST_FLOWS]):
+            s.quic(f, 256, wire_len=96, wait_token=BURST_TOKEN + 1 if k == 0 else 0)
 
 
 def _interleave(s):

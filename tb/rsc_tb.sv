@@ -24,6 +24,11 @@ module rsc_tb;
   localparam int INSTALL_TRIES = 100;
   // host-write hold after an install behind held closes, about 280 ring cycles
   localparam int INSTALL_HOLD = 3000;
+  // The last phase of errors starts at token BURST_TOKEN. Its short bad segments must leave fast
+  // enough that five are out before the first one's error close, about 25 cycles, is decided.
+  localparam int BURST_TOKEN = 80;
+  localparam int BURST_SETTLE = 100;
+  localparam int BURST_SPAN = 20;
   localparam real RING_PERIOD_NS = 10.0;
 
   logic clk;
@@ -879,6 +884,10 @@ module rsc_tb;
 
   task automatic run_errors;
     int start [4];
+    int finish [4];
+    int burst [4];
+    longint held_out [4];
+    int fifth [4];
     int count;
     int bad;
     longint first;
@@ -903,26 +912,66 @@ module rsc_tb;
     release_spread = '{2900, 2900};
     for (int p = 0; p < 4; p++) begin
       start[p] = first_waiting(p, 1);
+      finish[p] = first_waiting(p, BURST_TOKEN);
+      burst[p] = first_waiting(p, BURST_TOKEN + 1);
     end
     ready_watch = 1'b1;
     token_done[1] = 1'b1;
-    drain();
+    wait_out(finish);
     ready_watch = 1'b0;
-    check_counters(0);
 
     for (int p = 0; p < 4; p++) begin
-      count = list_size[0][p] - start[p];
+      count = finish[p] - start[p];
       bad = 0;
-      for (int k = start[p]; k < list_size[0][p]; k++) begin
+      for (int k = start[p]; k < finish[p]; k++) begin
         bad += frames[port_list[0][p][k]].mac_error;
       end
       first = first_beat_time[port_list[0][p][start[p]]];
-      last = first_beat_time[port_list[0][p][list_size[0][p] - 1]];
+      last = first_beat_time[port_list[0][p][finish[p] - 1]];
       $display("port %0d: %0d segments, %0d with a MAC error, one every %0.2f cycles, rx_tready low for %0d cycles",
                p, count, bad, real'(last - first) / real'(count - 1), ready_low[p]);
       if (ready_low[p] != 0) begin
         error($sformatf("port %0d with MAC errors on %0d of %0d segments: rx_tready low for %0d cycles from cycle %0d, with one eligible packet every 12 cycles",
                         p, bad, count, ready_low[p], ready_low_first[p]));
+      end
+    end
+
+    // Short bad segments of eight open batches per port wait in the egress behind a hold of both
+    // host-write streams. Released, they leave one every 3 cycles, so their error closes are raised
+    // faster than they are decided and the fifth waits for room in the error close table.
+    token_done[BURST_TOKEN] = 1'b1;
+    wait_out(burst);
+    hw_hold = '{1'b1, 1'b1};
+    token_done[BURST_TOKEN + 1] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      while (rx_position[p] < list_size[0][p]) begin
+        @(negedge clk);
+      end
+    end
+    repeat (BURST_SETTLE) @(negedge clk);
+    for (int p = 0; p < 4; p++) begin
+      held_out[p] = done_frames[p];
+      fifth[p] = 0;
+    end
+    hw_hold = '{1'b0, 1'b0};
+    first = cycle;
+    while ((fifth[0] == 0 || fifth[1] == 0 || fifth[2] == 0 || fifth[3] == 0) && cycle - first < 1000) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if (fifth[p] == 0 && done_frames[p] - held_out[p] >= 5) begin
+          fifth[p] = int'(cycle - first);
+        end
+      end
+    end
+    drain();
+    check_counters(0);
+
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d short bad segments held, the fifth out %0d cycles after the host-write hold ended",
+               p, list_size[0][p] - burst[p], fifth[p]);
+      if (fifth[p] == 0 || fifth[p] > BURST_SPAN) begin
+        error($sformatf("port %0d: the fifth short bad segment left %0d cycles after the host-write hold ended, more than %0d",
+                        p, fifth[p], BURST_SPAN));
       end
     end
   endtask
