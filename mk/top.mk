@@ -149,7 +149,7 @@ $(eval $(call top_inputs,$(TOP_STAMPS)/eco_clock.inputs,flow/rsc_top/eco_clock.t
 # so the top's ECO repairs hold to a margin of 5 ps.
 TOP_ECO_HOLD_MARGIN := 5
 $(eval $(call top_inputs,$(TOP_STAMPS)/eco_timing.inputs,flow/common/eco_timing.tcl flow/common/eco_route.tcl flow/common/open_design.tcl \
-	flow/common/report_corners.tcl flow/common/eco_constraints.tcl flow/rsc_top/eco_view_margin.sdc,$(TOP_STAMPS)/eco_clock.inputs,'ECO_CORES=$(ECO_CORES) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)'))
+	flow/common/report_corners.tcl flow/common/eco_constraints.tcl,$(TOP_STAMPS)/eco_clock.inputs,'ECO_CORES=$(ECO_CORES) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)'))
 # The first timing round repairs hold after setup with no setup margin, and
 # its route then cost up to 22 ps of setup (run 028: -15.2 ps at SS from
 # rel0_tvalid, through one of its hold buffers, to
@@ -170,14 +170,11 @@ $(TOP_STAMPS)/eco_clock.done: $(TOP_STAMPS)/eco_clock.inputs $(TOP_STAMPS)/final
 	touch $@
 
 # The port budgets are read again on the routed tree before the timing ECO
-# (flow/common/eco_constraints.tcl says why), and the partitions' views get
-# a hold margin (flow/rsc_top/eco_view_margin.sdc), which the written SDC
-# carries into the second round.
+# (flow/common/eco_constraints.tcl says why).
 $(TOP_STAMPS)/eco_timing.done: $(TOP_STAMPS)/eco_timing.inputs $(TOP_STAMPS)/eco_clock.done
 	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_constraints.tcl RUN_LOG_NAME_STEM=5_4_eco_constraints \
 		RSC_DATABASE=$(TOP_ECO_BASE)/5_4_eco_clock.odb RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef \
 		RSC_ECO_SDC_OUT=$(TOP_ECO_BASE)/5_4_eco_clock.sdc
-	cat flow/rsc_top/eco_view_margin.sdc >> $(TOP_ECO_BASE)/5_4_eco_clock.sdc
 	$(top_orfs) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		RSC_DATABASE=$(TOP_ECO_BASE)/5_4_eco_clock.odb RSC_ECO_SDC=$(TOP_ECO_BASE)/5_4_eco_clock.sdc \
 		RSC_ECO_SPEF=$(TOP_ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) RSC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
