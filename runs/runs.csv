@@ -76,3 +76,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 029,2026-12-26,rsc_port,eco,18.7,0.0,8.3,0,0,,1 hold buffer; signoff PASS 27 (setup +17.7 ps SS; hold +8.3 ps FF); correlation: slack 99.5% passes; RC fails on M5 (+6.4%) and M3 and M6 (not within 5% by two standard errors)
 028,2026-12-26,rsc_top,final,-38.7,,-25.6,0,0,,on run 029's views (flow): port latency 345.2 ps at SS, 12.8 ps less than run 027's
 028,2026-12-26,rsc_top,eco,13.7,0.0,2.7,0,0,,second timing round on extracted parasitics: 3 VT swaps; signoff setup +13.7 ps SS hold +2.7 ps FF; fails port skew at FF (u_pair0.u_cpl.taken 48.8 ps after the mean; 47.15 allowed) and mutants; flat timing -16.9/-4.7 ps; correlation misses
+030,2026-12-26,rsc_port,route,-4.0,,-2.7,0,0,,RTL 45aa4cf (install answered at hand-over; four error closes): 34676 logic cells; 4517 hold buffers at CTS; DRT 1 h 12 min
+030,2026-12-26,rsc_port,eco,2.0,0.0,6.6,0,0,,clock step took 2 buffers out (DRT-1231 retried once); 16 resized; 4 hold buffers; signoff PASS 27 (setup +1.7 ps SS; hold +6.6 ps FF); correlation fails both (slack 81.5%; RC M2 M3 M6)
+031,2026-12-26,rsc_top,final,-38.7,,-20.4,0,0,,on run 030's views (flow): port latency 366.8 ps at SS
+031,2026-12-26,rsc_top,eco,8.9,0.0,0.8,0,0,,clock ECO 7 buffers at partition pins and 24 out above late port registers; timing ECO 189 hold buffers (a try with a 0.90 early derate on the views left 624 markers and was dropped); signoff setup +8.9 ps SS hold +0.8 ps FF port skew 39.5 ps at FF; fails only on the stale port skew pending row and mutants open; flat timing -23.4/-7.1 ps; correlation misses
