@@ -605,6 +605,7 @@ def errors():
     steady = _bad_rate(s)
     _error_burst(s, steady)
     _interleave(s)
+    s.tokens = _stall_phases(s, BURST_TOKEN + 2)
     s.write()
 
 
@@ -1330,6 +1331,58 @@ def pop_splice():
             s.quic(f, 96, advance=False)
     s.tokens = 4
     s.write()
+
+
+# In the first two stall phases one port's flows open batches (30 that age and some that
+# take a bad segment), and the testbench holds the port's host-write stream while the bad segments
+# arrive and the sweeper ages the other batches. The third phase sends short bad frames of 32
+# flows of port 3 behind a long hold, with the sweeper stopped, so that only error closes wait.
+# Every phase ends with 40 frames that are not IP packets. Each phase takes three tokens from the
+# first one given: its first frames, its bad frames and its last frames.
+STALL_PHASES = [(2, 30, 6), (1, 30, 8)]
+STALL_SHORT_PORT = 3
+STALL_SHORT_FLOWS = 32
+STALL_PLAIN = 40
+# idle cycles between the hold's start and the first bad segment, so that no batch of a bad
+# segment can age before its error close
+STALL_BAD_GAP = 100
+
+
+def _stall_phases(s, token):
+    """Adds the phases from the given token on and returns the last token used."""
+    phases = []
+    for k, (port, aging, bad) in enumerate(STALL_PHASES):
+        flows = [s.new_flow(port) for _ in range(aging + bad)]
+        phases.append((port, flows[:aging], flows[aging:], token + 3 * k))
+    short = [s.new_flow(STALL_SHORT_PORT) for _ in range(STALL_SHORT_FLOWS)]
+    short_token = token + 3 * len(STALL_PHASES)
+    for port, flows in [(p[0], p[1] + p[2]) for p in phases] + [(STALL_SHORT_PORT, short)]:
+        for f in flows:
+            f.key = s.key_base[port]
+            s.install(f)
+
+    def plain_frames(port, first_token):
+        for k in range(STALL_PLAIN):
+            s.plain(port, s.rng.randrange(64, 301), "arp", wait_token=first_token if k == 0 else 0)
+
+    for port, aging, bad, first in phases:
+        for k, f in enumerate(aging):
+            s.quic(f, 256, wait_token=first if k == 0 else 0)
+        for k, f in enumerate(bad):
+            s.quic(f, 256, gap=300 if k == 0 else 0)
+        for k, f in enumerate(bad):
+            s.quic(f, 256, mac_error=True, gap=STALL_BAD_GAP if k == 0 else 0, wait_token=first + 1 if k == 0 else 0)
+        s.event(port, "age", [f.index for f in aging])
+        plain_frames(port, first + 2)
+
+    # Half of the short bad frames join a batch, and the others open one. Each ends in its third
+    # beat, so that the delay line holds as many of them as it can.
+    for k, f in enumerate(short[::2]):
+        s.quic(f, 256, wait_token=short_token if k == 0 else 0)
+    for k, f in enumerate(short):
+        s.quic(f, 256, wire_len=96 - 4 * (k % 4), mac_error=k % 3 == 0, wait_token=short_token + 1 if k == 0 else 0)
+    plain_frames(STALL_SHORT_PORT, short_token + 2)
+    return short_token + 2
 
 
 SCENARIOS = {

@@ -30,6 +30,12 @@ module rsc_tb;
   localparam int BURST_SETTLE = 100;
   localparam int BURST_SPAN = 20;
   localparam real RING_PERIOD_NS = 10.0;
+  // Once a host-write hold ends, the closes held back must complete within RECOVERY_CYCLES, plus
+  // two sweeps where the sweeper may have been held back too, and rx_tready may stay low for at
+  // most READY_LOW_LIMIT cycles while the port has frames to send.
+  localparam int RECOVERY_CYCLES = 2000;
+  localparam int READY_LOW_LIMIT = 2000;
+  localparam int FURTHER_FRAMES_LIMIT = 6000;
 
   logic clk;
   logic rst_n;
@@ -202,6 +208,8 @@ module rsc_tb;
   bit ready_watch;
   longint ready_low [4];
   longint ready_low_first [4];
+  // a port that stopped taking or sending frames, or completing its batches
+  bit port_stuck [4];
 
   always @(posedge clk) begin
     cycle++;
@@ -944,7 +952,7 @@ module rsc_tb;
     hw_hold = '{1'b1, 1'b1};
     token_done[BURST_TOKEN + 1] = 1'b1;
     for (int p = 0; p < 4; p++) begin
-      while (rx_position[p] < list_size[0][p]) begin
+      while (rx_position[p] < first_from(p, BURST_TOKEN + 2)) begin
         @(negedge clk);
       end
     end
@@ -963,12 +971,17 @@ module rsc_tb;
         end
       end
     end
-    drain();
-    check_counters(0);
+    // bad frames behind long host-write holds, while other closes wait behind them
+    wait_phase(BURST_TOKEN + 2);
+    stall_phases(BURST_TOKEN + 2);
+    if (!(port_stuck[0] || port_stuck[1] || port_stuck[2] || port_stuck[3])) begin
+      drain();
+      check_counters(0);
+    end
 
     for (int p = 0; p < 4; p++) begin
       $display("port %0d: %0d short bad segments held, the fifth out %0d cycles after the host-write hold ended",
-               p, list_size[0][p] - burst[p], fifth[p]);
+               p, first_from(p, BURST_TOKEN + 2) - burst[p], fifth[p]);
       if (fifth[p] == 0 || fifth[p] > BURST_SPAN) begin
         error($sformatf("port %0d: the fifth short bad segment left %0d cycles after the host-write hold ended, more than %0d",
                         p, fifth[p], BURST_SPAN));
@@ -1517,6 +1530,16 @@ module rsc_tb;
     return 0;
   endfunction
 
+  // the port's first frame that waits for the token or a later one
+  function automatic int first_from(input int port, input int token);
+    int position;
+    position = list_size[epoch_now][port];
+    for (int later = 255; later >= token; later--) begin
+      position = first_waiting(port, later) < position ? first_waiting(port, later) : position;
+    end
+    return position;
+  endfunction
+
   function automatic int first_waiting(input int port, input int token);
     for (int i = 0; i < list_size[epoch_now][port]; i++) begin
       if (frames[port_list[epoch_now][port][i]].wait_token == token) begin
@@ -1845,6 +1868,146 @@ module rsc_tb;
     check_counters(1);
   endtask
 
+  task automatic wait_port_out(input int port, input int position);
+    while (out_pos[port] < position || out_in_frame[port]) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // batches opened from list position first up to last that must close, and how many have
+  function automatic int closes_between(input int port, input int first, input int last, input bit closed);
+    int count;
+    int id;
+    count = 0;
+    for (int k = first; k < last; k++) begin
+      id = port_list[epoch_now][port][k];
+      if (frames[id].outcome == 1 && frames[id].batch_reason != REASON_OPEN && (!closed || opener_closed[id])) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // After a host-write hold ends, the batches opened by the frames from list position first up to
+  // the token's first must complete. Then the port must take and send the rest of its frames.
+  task automatic expect_recovery(input int port, input int first, input int token, input longint released,
+                                 input longint limit);
+    int plain;
+    int last;
+    int expected;
+    longint start;
+    longint low;
+    longint longest;
+    plain = first_waiting(port, token);
+    last = list_size[epoch_now][port];
+    expected = closes_between(port, first, plain, 1'b0);
+    while (closes_between(port, first, plain, 1'b1) < expected && cycle - released < limit) begin
+      @(negedge clk);
+    end
+    if (closes_between(port, first, plain, 1'b1) < expected) begin
+      port_stuck[port] = 1'b1;
+      error($sformatf("port %0d hangs: %0d of %0d completions within %0d cycles after hw%0d_tready rose at cycle %0d",
+                      port, closes_between(port, first, plain, 1'b1), expected, limit, port / 2, released));
+    end else begin
+      $display("port %0d: %0d completions, the last %0d cycles after hw%0d_tready rose",
+               port, expected, cycle - released, port / 2);
+    end
+
+    token_done[token] = 1'b1;
+    start = cycle;
+    low = 0;
+    longest = 0;
+    while (out_pos[port] < last || out_in_frame[port]) begin
+      @(negedge clk);
+      low = (rx_position[port] < last && rx_tready[port] !== 1'b1) ? low + 1 : 0;
+      longest = low > longest ? low : longest;
+      if (low > READY_LOW_LIMIT || cycle - start > FURTHER_FRAMES_LIMIT) begin
+        port_stuck[port] = 1'b1;
+        error($sformatf("port %0d hangs: %0d of %0d further frames taken and %0d frames of the port still to send after %0d cycles, rx%0d_tready low for the last %0d",
+                        port, rx_position[port] - plain, last - plain, last - out_pos[port], cycle - start, port, low));
+        return;
+      end
+    end
+    $display("port %0d: %0d further frames taken and sent, rx%0d_tready low for at most %0d cycles at a time",
+             port, last - plain, port, longest);
+  endtask
+
+  // The port's aging batches close while its bad segments wait in the egress behind a hold of its
+  // host-write stream. The hold starts hold_after cycles after the first beat of the last segment
+  // that opened an aging batch.
+  task automatic aged_behind_errors(input int port, input int token, input int hold_after, input int hold_cycles);
+    int first;
+    int bad;
+    int plain;
+    int aging_last;
+    longint hold_start;
+    first = first_waiting(port, token);
+    bad = first_waiting(port, token + 1);
+    plain = first_waiting(port, token + 2);
+    aging_last = 0;
+    for (int k = first; k < bad; k++) begin
+      if (frames[port_list[epoch_now][port][k]].outcome == 1 && frames[port_list[epoch_now][port][k]].batch_reason == REASON_AGED) begin
+        aging_last = port_list[epoch_now][port][k];
+      end
+    end
+    token_done[token] = 1'b1;
+    wait_port_out(port, bad);
+    if (cycle > first_beat_time[aging_last] + hold_after) begin
+      error($sformatf("port %0d: first segments out %0d cycles after the last aging batch opened, later than the hold",
+                      port, cycle - first_beat_time[aging_last]));
+    end
+    while (cycle < first_beat_time[aging_last] + hold_after) begin
+      @(negedge clk);
+    end
+
+    hw_hold[port / 2] = 1'b1;
+    hold_start = cycle;
+    token_done[token + 1] = 1'b1;
+    repeat (hold_cycles) @(negedge clk);
+    $display("port %0d with SWEEP %0d: hw%0d_tready low from cycle %0d for %0d cycles, %0d of %0d bad segments taken, %0d completions meanwhile",
+             port, sweep_port[port], port / 2, hold_start, hold_cycles, rx_position[port] - bad, plain - bad,
+             closes_between(port, first, plain, 1'b1));
+    hw_hold[port / 2] = 1'b0;
+    expect_recovery(port, first, token + 2, cycle, RECOVERY_CYCLES + 2 * SWEEP_VISITS * sweep_interval(port));
+  endtask
+
+  // Short bad frames of many flows, each in a batch of its own, wait behind a hold of the port's
+  // host-write stream.
+  task automatic errors_behind_hold(input int port, input int token, input int hold_cycles);
+    int first;
+    int bad;
+    int plain;
+    first = first_waiting(port, token);
+    bad = first_waiting(port, token + 1);
+    plain = first_waiting(port, token + 2);
+    token_done[token] = 1'b1;
+    wait_port_out(port, bad);
+
+    hw_hold[port / 2] = 1'b1;
+    token_done[token + 1] = 1'b1;
+    repeat (hold_cycles) @(negedge clk);
+    $display("port %0d with SWEEP %0d: hw%0d_tready low for %0d cycles, %0d of %0d short bad frames taken, %0d completions meanwhile",
+             port, sweep_port[port], port / 2, hold_cycles, rx_position[port] - bad, plain - bad,
+             closes_between(port, first, plain, 1'b1));
+    hw_hold[port / 2] = 1'b0;
+    expect_recovery(port, first, token + 2, cycle, RECOVERY_CYCLES);
+  endtask
+
+  // the three stall phases, from the given token on
+  task automatic stall_phases(input int token);
+    // port 2 at SWEEP 1: 30 batches age behind 6 bad segments
+    write_sweep(2, 1);
+    aged_behind_errors(2, token, 1020, 1400);
+
+    // port 1 at SWEEP 16: 30 batches age behind 8 bad segments
+    write_sweep(1, 16);
+    aged_behind_errors(1, token + 3, 4800, 12000);
+
+    // port 3 without the sweeper: 32 short bad frames
+    write_sweep(3, 0);
+    errors_behind_hold(3, token + 6, 3000);
+  endtask
+
   // The case's order of each install among the frames at its index must follow the ring: a frame
   // whose first beat came before ring_in took the write goes before it, and one that came after
   // the response goes after it.
@@ -1899,6 +2062,7 @@ module rsc_tb;
     ready_watch = 1'b0;
     ready_low = '{0, 0, 0, 0};
     ready_low_first = '{0, 0, 0, 0};
+    port_stuck = '{0, 0, 0, 0};
     core_rise_ns = 0.0;
     last_progress = 0;
     watchdog_limit = 400000;

@@ -386,6 +386,7 @@ module rsc_tb_host (
       model_map.delete(b.opener);
     end
     completions[pair]++;
+    opener_closed[b.opener] = 1'b1;
     r = new();
     r.batch = b;
     r.stale = 1'b0;

@@ -143,6 +143,8 @@ package rsc_tb_pkg;
   // sequence number of the port's last completion, -1 before the first
   longint last_close_seq [4];
   int completions [2];
+  // the batch that the frame opened has its completion
+  bit opener_closed [MAX_FRAMES];
   bit send_stale [2];
   int stale_left [2];
 
@@ -483,6 +485,7 @@ package rsc_tb_pkg;
       first_beat_ns[i] = 0.0;
       frame_accepted[i] = 1'b0;
       took_slot[i] = 1'b0;
+      opener_closed[i] = 1'b0;
     end
     for (int p = 0; p < 4; p++) begin
       ops_seen[p] = 0;
