@@ -238,19 +238,33 @@ its frame length from the IP header when it reaches ``tlast``:
   untouched. It is marked ``bad`` only for the MAC error bit or a
   start-of-frame beat after its first.
 
-A bad frame that holds a slot sends an error close (flow index, oldest slot of
-its batch) to the context pipeline. Egress keeps the error closes in a table
-of four entries (``ERR_DEPTH``). An entry is written when the bad frame
-completes and stays live until the decision stage reports it decided on
-``err_done``. Waiting entries issue lowest index first, which need not be the
-order in which they were written. The pipeline decides them in issue order, so
-a FIFO of issued indices tells egress which entry each ``err_done`` frees. A
-bad frame waits at egress only while all four entries are live. An error close
-takes about 25 cycles from raise to decision, so at the stated rate of one
-eligible packet per 11 cycles, even with every batched frame bad, two to three
-entries are live and the port is not held back. A bad frame that closed its
-own batch as the 15th segment raises no error close, because its batch is
-already closed.
+A bad frame that holds a slot owes an error close (flow index, oldest slot of
+its batch) to the context pipeline. The frame completes at egress like any
+other, and the error close waits in the frame's own frame queue entry, which
+is kept after completion. Egress frees completed entries in order, one per
+cycle, and an entry that owes an error close first moves it into a table of
+four entries (``ERR_DEPTH``). A table entry stays live until the decision
+stage reports it decided on ``err_done``. Waiting entries issue lowest index
+first, which need not be the order in which they were written. The pipeline
+decides them in issue order, so a FIFO of issued indices tells egress which
+entry each ``err_done`` frees. An error close takes about 25 cycles from raise
+to decision, so at the stated rate of one eligible packet per 11 cycles, even
+with every batched frame bad, two to three entries are live and entries are
+freed as fast as frames complete. A bad frame that closed its own batch as
+the 15th segment raises no error close, because its batch is already closed.
+
+Neither a frame's completion nor its move into the table may wait for anything
+that waits for the frame. Sweeper and install closes hold op-close entries
+while they wait for the frames decided before them, and an error close needs
+an op-close entry to issue. If a bad frame could complete only with room in
+the table, 15 aged batches behind a stalled ``hwN_tready`` and six bad frames
+ahead of them would hang the port: the first error close takes the last
+op-close entry, four more fill the table, and the sixth frame waits for room
+that only the aged closes can free. With the error close owed in the frame
+queue, frames complete, the closes behind them leave, and the table drains.
+Only the freeing of frame queue entries waits for the table, and a full frame
+queue merely stalls ``rx_tready``, since every close waits only for frames
+that are already queued.
 
 While an entry is live, every close whose oldest slot equals the entry's oldest
 slot waits, whether it is an op close or a frame's own close. Without this hold
@@ -260,7 +274,9 @@ slot before the error close is decided, which would then close the new batch
 (see Model checks). A held close that is otherwise ready to leave has already
 been decided and has ended the batch of every entry with its oldest slot. Each
 such entry that has not issued yet is therefore dropped, so that it never waits
-for op-close space behind the close it holds. An entry that has issued is never
+for op-close space behind the close it holds. An error close still owed in the
+frame queue is dropped on the same terms, in the cycle the close leaves, and
+never holds a close. An entry that has issued is never
 dropped, because its decision is still on its way and would meet any new batch
 that reuses the slot. The close waits for that decision instead, which always
 comes, because an issued error close has its op-close entry reserved.
@@ -653,7 +669,9 @@ partition rate              one eligible packet per 11 cycles against one mask p
 issue slots                 one op per 2 cycles, with one eligible packet and one     4 of 5 slots free
                             sweeper visit per 11 cycles (stated rate, ``SWEEP`` 16)
 error close table           4 entries against one bad batched frame per 11 cycles,    1 entry, with 3
-                            each live for about 25 cycles from raise to decision      live at most
+                            each live for about 25 cycles from raise to decision      live at most; owed
+                                                                                      closes wait in the
+                                                                                      frame queue
 link SRAM accesses          per pair and 11 cycles: 2 pops, 2 link writes, at most    5 of 11 cycles
                             2 splices
 free-list sequencer         2 pops of 2 cycles and 2 splices of 1 cycle per 11 cycles 5 of 11 cycles
@@ -739,7 +757,7 @@ a state from which no rule leads anywhere else.
 Model                States        Rules fired    Time     Result
 ==================== ============= ============== ======== ===================================
 ``ctx_pipeline``     5,140,462     18,866,168     38 s     no error, no deadlock
-``slot_life``        1,747,233     17,238,299     150 s    no error, no deadlock, liveness holds
+``slot_life``        1,286,001     11,874,587     104 s    no error, no deadlock, liveness holds
 ==================== ============= ============== ======== ===================================
 
 The times are for the machine on which the plan was written, with verifiers
@@ -801,13 +819,17 @@ while a release that the host is still offering survives it. The host may
 release a stale batch until it notices the reset, then drops its stale batches
 and sets ``SLOT_ENABLE``.
 
-Each partition has a table of two error closes. A bad frame writes an entry
-for the open batch while no close event waits, or for the batch whose close
-event waits, because a bad frame leaves egress after every close decided before
-it. Waiting entries issue in any order and carry their oldest slot into the
-pipeline, which decides them in issue order and frees their entries by index. A
-close event waits while any live entry has its oldest slot, and a waiting entry
-is dropped when the close event that it holds is the next to leave.
+Each partition has an error close table and, ahead of it, error closes owed
+by completed frames. A bad frame owes an error close for the open batch while
+no close event waits, or for the batch whose close event waits, because a bad
+frame completes after every close decided before it. An owed error close moves
+into a free table entry in frame order, never holds a close event, and is
+dropped when the close event with its oldest slot leaves or is the next to
+leave. Waiting table entries issue in any order and carry their oldest slot
+into the pipeline, which decides them in issue order and frees their entries
+by index. A close event waits while any live table entry has its oldest slot,
+and a waiting entry is dropped when the close event that it holds is the next
+to leave.
 
 Each message is checked on arrival against where its slot should be, so a
 message that its state does not expect fails an assertion. The invariants are
@@ -820,19 +842,22 @@ has closed. The liveness property is that from every state the model can reach
 a state with ``SLOT_ENABLE`` set and every slot free again.
 
 The sizes are 4 slots, slot queues of 2, a count limit of 2, link event FIFOs
-of 2, a completion FIFO of 2 and two error closes per partition, the smallest
-table in which they collide. A first version, with slot queues of 1 and no
+of 2, a completion FIFO of 2, and per partition a table of one error close and
+one owed error close, so that two error closes of a partition can still meet.
+A table of two with one owed error close took 6.4 million states and did not
+finish its liveness proof within ten minutes, so the model no longer has two
+issued error closes in the pipeline at once. A first version, with slot queues of 1 and no
 error closes, took 26 million states and 327 s. Making the host's bookkeeping
 entries a symmetric type halved that, and undefining the next pointer of a
 slot when it is popped, which had kept its stale value, brought it to about
-150,000 states. The slot queues of 2 and the error closes were added after
-that. The partitions and the error close entries are symmetric types as well.
+150,000 states. The slot queues of 2, the error closes and the owed error closes were added
+after that. The partitions and the error close entries are symmetric types as well.
 
 With one flow per partition, the live entries of a partition always share their
 oldest slot. The model leaves out the op-close FIFO and its reservations, and
 the order of frames and closes at egress beyond the rule above.
 
-The model found one fault in the plan and confirmed five rules by failing
+The model found one fault in the plan and confirmed six rules by failing
 without them. The state counts at an error, here and for the context pipeline,
 are from verifiers built with ``--threads 1``, because with more threads the
 count changes from run to run. ``make model-faults`` applies each change, kept
@@ -846,21 +871,26 @@ close event held while an    A batch closes, a bad frame of it sends an error cl
 error close is outstanding   and the batch completes. The host releases it at once, the spliced
 removed                      slot is popped again and opens a new batch of the same flow as its
                              oldest slot, and the late error close then closes the new batch
-                             (59,540). This is why egress holds the close event, a change to the
+                             (53,721). This is why egress holds the close event, a change to the
                              plan.
 close event held only by     The same sequence, because the issued error close no longer holds
-error closes that have not   the close event (48,818). This is why an issued entry holds the
+error closes that have not   the close event (49,233). This is why an issued entry holds the
 issued                       close event until its decision.
 splice allowed during a pop  A pop reads the head, a release splices a batch onto the head, and
-                             the pop's head update drops the batch from the free list (1,757).
+                             the pop's head update drops the batch from the free list (1,554).
 close event taken before     A close event overtakes its link event, and the late link event
 earlier link events          writes the entry of a slot that has already left for the host
-                             (139).
+                             (132).
 releases spliced before      A release from before the core reset is spliced onto the rebuilt
-``SLOT_ENABLE``              free list, which already holds its slots (1,757).
+``SLOT_ENABLE``              free list, which already holds its slots (1,554).
 host sets ``SLOT_ENABLE``    The stale release still offered on the stream is taken after the
-with a stale release offered enable and corrupts the free list (5,739). This is a rule for the
+with a stale release offered enable and corrupts the free list (4,746). This is a rule for the
                              host, given in the integration notes.
+owed error closes kept when  A bad frame of a closing batch owes an error close, the close leaves
+their batch's close leaves   and the owed error close survives, enters the table and issues. The
+                             host releases the batch, its slot opens a new batch of the same flow,
+                             and the error close closes it (61,037). Dropping the owed error close
+                             only while the close waits is not enough.
 ============================ ==================================================================
 
 Each counterexample against the design is a bench run in the test plan below
@@ -897,8 +927,15 @@ Run                 What it covers
                     port 2 and one in four on port 3, and ``rx_tready`` never low.
                     Last, eight open batches per port each take a bad segment that
                     ends after 3 beats, held back by both host-write streams and then
-                    sent back to back, so that all four error closes are live and the
-                    fifth bad segment waits for room.
+                    sent back to back, so that all four table entries are live and
+                    the fifth error close waits in the frame queue. Then, with
+                    ``hwN_tready`` held low, 30 batches age at ``SWEEP`` 1 behind 6
+                    bad segments on port 2 (1,400 cycles), 30 at ``SWEEP`` 16 behind
+                    8 on port 1 (12,000 cycles), and 32 bad 3-beat frames of 32
+                    batches wait on port 3 (3,000 cycles). After each hold every
+                    batch must complete within 2,000 cycles (plus two sweeps where
+                    batches age) and 40 further frames must pass, with ``rx_tready``
+                    never low for more than 2,000 cycles.
 ``install``         Flow installs and removals during traffic and over open batches.
                     Then, at ``SWEEP`` 1 on port 0, 39 installs over an open batch
                     written 0 to 12 cycles after the first beat of one of its

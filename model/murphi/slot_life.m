@@ -6,7 +6,8 @@ const
   COUNT_MAX: 2;    -- segments at which a batch closes
   LDEPTH: 2;       -- link event FIFO of a partition
   CDEPTH: 2;       -- completion FIFO
-  ERRORS: 2;       -- error close table of a partition
+  ERRORS: 1;       -- error close table of a partition
+  OWED: 1;         -- error closes owed by completed frames of a partition
 
 type
   Slot: 0..NSLOT-1;
@@ -37,6 +38,12 @@ type
     batch_open: boolean; -- the batch with the bad frame is still open (check only)
   end;
 
+  -- error close waiting in its frame's queue entry
+  OwedClose: record
+    oldest: Slot;
+    batch_open: boolean; -- check only
+  end;
+
   -- issued error close on its way to the decision stage
   ErrorOp: record
     entry: ErrorEntry;
@@ -56,6 +63,8 @@ type
     link_fill: 0..LDEPTH;
     close_valid: boolean;
     close: Batch;
+    owed: array [0..OWED-1] of OwedClose;       -- in frame order
+    owed_fill: 0..OWED;
     errors: array [ErrorEntry] of ErrorClose;
     pipeline: array [0..ERRORS-1] of ErrorOp;  -- decided in issue order
     pipeline_fill: 0..ERRORS;
@@ -104,6 +113,7 @@ begin
     part[p].open := 0;
     part[p].link_fill := 0;
     part[p].close_valid := false;
+    part[p].owed_fill := 0;
     for e: ErrorEntry do
       part[p].errors[e].live := false;
     end;
@@ -222,6 +232,11 @@ begin
   part[p].open := 0;
   undefine part[p].newest;
   undefine part[p].oldest;
+  for k: 0..OWED-1 do
+    if k < part[p].owed_fill then
+      part[p].owed[k].batch_open := false;
+    end;
+  end;
   for e: ErrorEntry do
     if part[p].errors[e].live then
       part[p].errors[e].batch_open := false;
@@ -232,6 +247,41 @@ begin
       part[p].pipeline[k].batch_open := false;
     end;
   end;
+end;
+
+procedure PopOwed(p: Part);
+begin
+  for k: 0..OWED-1 do
+    if k + 1 < part[p].owed_fill then
+      part[p].owed[k] := part[p].owed[k + 1];
+    end;
+  end;
+  part[p].owed_fill := part[p].owed_fill - 1;
+  undefine part[p].owed[part[p].owed_fill];
+end;
+
+-- owed error closes of a batch whose close leaves or is next to leave
+procedure DropOwed(p: Part; oldest: Slot);
+var
+  kept: 0..OWED;
+begin
+  kept := 0;
+  for k: 0..OWED-1 do
+    if k < part[p].owed_fill then
+      if part[p].owed[k].oldest = oldest then
+        assert !part[p].owed[k].batch_open "owed error close dropped while its batch is open";
+      else
+        part[p].owed[kept] := part[p].owed[k];
+        kept := kept + 1;
+      end;
+    end;
+  end;
+  for k: 0..OWED-1 do
+    if kept <= k & k < part[p].owed_fill then
+      undefine part[p].owed[k];
+    end;
+  end;
+  part[p].owed_fill := kept;
 end;
 
 procedure FreeError(p: Part; e: ErrorEntry);
@@ -432,28 +482,50 @@ ruleset p: Part do
     CloseOpen(p);
   end;
 
-  -- A bad frame leaves egress after every close decided before it, so its error
-  -- close names either the open batch, with no close waiting, or the batch whose
-  -- close waits.
-  ruleset e: ErrorEntry do
-    rule "bad frame in the open batch"
-      part[p].open > 0 & !part[p].close_valid & !part[p].errors[e].live
-    ==>
-    begin
-      part[p].errors[e].live := true;
-      part[p].errors[e].issued := false;
-      part[p].errors[e].oldest := part[p].oldest;
-      part[p].errors[e].batch_open := true;
-    end;
+  -- A bad frame completes after every close decided before it, so the error close
+  -- that it owes names either the open batch, with no close waiting, or the batch
+  -- whose close waits. The frame queue entry keeps it whatever the table holds.
+  rule "bad frame in the open batch"
+    part[p].open > 0 & !part[p].close_valid & part[p].owed_fill < OWED
+  ==>
+  begin
+    part[p].owed[part[p].owed_fill].oldest := part[p].oldest;
+    part[p].owed[part[p].owed_fill].batch_open := true;
+    part[p].owed_fill := part[p].owed_fill + 1;
+  end;
 
-    rule "bad frame in the closing batch"
-      part[p].close_valid & !part[p].errors[e].live
+  rule "bad frame in the closing batch"
+    part[p].close_valid & part[p].owed_fill < OWED
+  ==>
+  begin
+    part[p].owed[part[p].owed_fill].oldest := part[p].close.oldest;
+    part[p].owed[part[p].owed_fill].batch_open := false;
+    part[p].owed_fill := part[p].owed_fill + 1;
+  end;
+
+  -- Owed error closes are dropped on the same terms as waiting table entries, all
+  -- at once, because the frame queue compares every entry.
+  rule "owed error closes dropped"
+    part[p].close_valid
+    & exists k: 0..OWED-1 do
+        k < part[p].owed_fill & part[p].owed[k].oldest = part[p].close.oldest
+      endexists
+  ==>
+  begin
+    DropOwed(p, part[p].close.oldest);
+  end;
+
+  ruleset e: ErrorEntry do
+    -- oldest owed error close moves into a free table entry
+    rule "owed error close enters the table"
+      part[p].owed_fill > 0 & !part[p].errors[e].live
     ==>
     begin
       part[p].errors[e].live := true;
       part[p].errors[e].issued := false;
-      part[p].errors[e].oldest := part[p].close.oldest;
-      part[p].errors[e].batch_open := false;
+      part[p].errors[e].oldest := part[p].owed[0].oldest;
+      part[p].errors[e].batch_open := part[p].owed[0].batch_open;
+      PopOwed(p);
     end;
 
     -- waiting error closes issue in any order
@@ -533,6 +605,11 @@ ruleset p: Part do
   ==>
   begin
     MoveBatch(part[p].close, OPEN, CLOSED);
+
+    -- An owed error close would otherwise outlive its batch and could close a newer
+    -- one that reuses the slot.
+    DropOwed(p, part[p].close.oldest);
+
     cpl[cpl_fill] := part[p].close;
     cpl_fill := cpl_fill + 1;
     part[p].close_valid := false;

@@ -1,10 +1,11 @@
 // Egress: streams decided frames from the delay line to the payload port, in arrival order.
 // The issue stage reads one beat per cycle at the head frame, builds its lane descriptor and
 // cuts a batched frame at its IP length. Read data lands a cycle later in a three-entry output
-// buffer whose head drives pay_*. Once a frame's last beat is accepted we free its frame queue
-// entry, send its close and its error close, and send op closes from the context pipeline
-// once every frame decided before them is out. Up to four error closes are outstanding, and
-// until one is decided, closes with its oldest slot wait.
+// buffer whose head drives pay_*. Once a frame's last beat is accepted we complete its frame
+// queue entry and send its close, and send op closes from the context pipeline once every frame
+// decided before them is complete. A bad batched frame's error close waits in its frame queue
+// entry and then in a table of four until the context pipeline takes it. Until an error close
+// is decided, closes with its oldest slot wait.
 module rsc_egress
   import rsc_pkg::*;
 (
@@ -13,6 +14,7 @@ module rsc_egress
 
   // frame queue
   input  logic [5:0]   fq_write_ptr,
+  input  logic [5:0]   fq_done_ptr,
   input  logic [5:0]   fq_read_ptr,
   output logic [5:0]   head_ptr,
   input  logic         head_decided,
@@ -25,11 +27,18 @@ module rsc_egress
   input  logic [5:0]   head_last_beat_bytes,
   input  logic         head_mac_error,
   input  logic         head_sof_error,
-  output logic         fq_release,
+  output logic         fq_complete,
+  output logic         fq_complete_error,
   input  logic         tail_close_valid,
   input  logic [47:0]  tail_close_data,
-  input  logic [7:0]   tail_flow,
-  input  logic [10:0]  tail_oldest,
+  output logic         fq_moot_op,
+  output logic [10:0]  fq_moot_op_oldest,
+  output logic         fq_moot_done,
+  output logic [10:0]  fq_moot_done_oldest,
+  output logic         fq_release,
+  input  logic         release_error,
+  input  logic [7:0]   release_flow,
+  input  logic [10:0]  release_oldest,
 
   // delay line
   input  logic [6:0]   dl_write_ptr,
@@ -125,6 +134,8 @@ module rsc_egress
   logic        take_done;
   logic        error_needed;
   logic        raise_error;
+  logic        release_pending;
+  logic        release_moot;
   logic        err_room;
   logic [1:0]  err_alloc;
   logic [10:0] closed_oldest;
@@ -344,12 +355,12 @@ module rsc_egress
   assign done_batched = done_flags[0];
 
   // Completion. An op close points at the oldest frame that was not decided when the op
-  // issued. It waits until every entry before that one has been freed, and goes ahead of the
+  // issued. It waits until every entry before that one has completed, and goes ahead of the
   // frame completions behind it. The frame queue holds at most
   // 32 frames and an op close is seen within its decision latency, so the distance stays
   // below 32 and its sign is clear.
-  assign entry_consumed = (fq_read_ptr != head_ptr);
-  assign op_distance = fq_read_ptr - opc_fq_ptr;
+  assign entry_consumed = (fq_done_ptr != head_ptr);
+  assign op_distance = fq_done_ptr - opc_fq_ptr;
   assign op_due = opc_valid && !op_distance[5];
   assign close_free = !evt_close_valid;
 
@@ -373,12 +384,27 @@ module rsc_egress
   assign err_room = (err_live != '1);
 
   assign take_op = op_due && close_free && !op_held;
-  assign take_done = done_valid && entry_consumed && !op_due && (!tail_close_valid || close_free) && !done_held &&
-                     (!error_needed || err_room);
+  // A frame completes whatever the error close table holds. Its error close waits in the frame
+  // queue instead, because the op closes that hold the context pipeline's op-close entries may
+  // be waiting for this very frame.
+  assign take_done = done_valid && entry_consumed && !op_due && (!tail_close_valid || close_free) && !done_held;
   assign done_ready = take_done;
   assign opc_ready = take_op;
-  assign fq_release = take_done;
-  assign raise_error = take_done && error_needed;
+  assign fq_complete = take_done;
+  assign fq_complete_error = error_needed;
+
+  // closes that make owed error closes moot
+  assign fq_moot_op = op_due;
+  assign fq_moot_op_oldest = op_oldest;
+  assign fq_moot_done = !op_due && done_valid && entry_consumed && tail_close_valid;
+  assign fq_moot_done_oldest = closed_oldest;
+
+  // Completed entries are freed in order. An entry that owes an error close moves it into the
+  // table first, unless a close of its batch is leaving now.
+  assign release_pending = (fq_read_ptr != fq_done_ptr);
+  assign release_moot = (fq_moot_op && (release_oldest == op_oldest)) || (fq_moot_done && (release_oldest == closed_oldest));
+  assign fq_release = release_pending && (!release_error || release_moot || err_room);
+  assign raise_error = release_pending && release_error && !release_moot && err_room;
 
   // The completion count and the frame queue read pointer advance together, so the sequence
   // number at an op's pointer shares its low six bits with the pointer itself.
@@ -419,7 +445,8 @@ module rsc_egress
   // error close table
   // A held close is already decided and has closed the batch of every error close with its
   // oldest slot. Such an error close that has not issued yet is dropped, because it could
-  // otherwise wait for op-close space behind the close it holds.
+  // otherwise wait for op-close space behind the close it holds. The frame queue drops the
+  // owed ones on the same terms.
   always_comb begin
     for (int i = 0; i < ERR_DEPTH; i++) begin
       err_moot[i] = err_live[i] && !err_issued[i] && !(err_ready && err_select == 2'(i)) &&
@@ -489,8 +516,8 @@ module rsc_egress
 
   always_ff @(posedge clk) begin
     if (raise_error) begin
-      err_flow_table[err_alloc] <= tail_flow;
-      err_oldest_table[err_alloc] <= tail_oldest;
+      err_flow_table[err_alloc] <= release_flow;
+      err_oldest_table[err_alloc] <= release_oldest;
     end
     if (err_ready) begin
       err_order[err_order_write[1:0]] <= err_select;
@@ -502,6 +529,6 @@ module rsc_egress
   assign err_oldest = err_oldest_table[err_select];
 
   assign busy = in_frame || read_valid || pay_tvalid || (spare_count != 2'd0) || accept_last || (outstanding != 4'd0) ||
-                evt_close_valid || (err_live != '0) || opc_valid;
+                evt_close_valid || (err_live != '0) || opc_valid || release_pending;
 
 endmodule

@@ -1,6 +1,8 @@
-// Frame queue: one entry per frame between its first beat and the last beat leaving egress.
-// The receive side allocates and completes entries, the parser or the context pipeline
-// decides them, egress streams the entry at its own head pointer and frees the oldest.
+// Frame queue: one entry per frame from its first beat until egress frees it.
+// The receive side allocates and ends entries, the parser or the context pipeline decides
+// them, and egress streams the entry at its own head pointer and completes entries in order.
+// A completed bad frame that owes an error close keeps its entry, flow and oldest slot until
+// egress takes the error close, so that close never needs room that a stalled close holds.
 module rsc_frame_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,13 +47,25 @@ module rsc_frame_queue (
   output logic         head_mac_error,
   output logic         head_sof_error,
 
+  // oldest entry not completed
+  input  logic         complete_entry,
+  input  logic         complete_error,
+  output logic [5:0]   done_ptr,
+  output logic         tail_close_valid,
+  output logic [47:0]  tail_close_data,
+
+  // error closes withdrawn by a close of their batch
+  input  logic         moot_op,
+  input  logic [10:0]  moot_op_oldest,
+  input  logic         moot_done,
+  input  logic [10:0]  moot_done_oldest,
+
   // oldest entry
   input  logic         release_entry,
   output logic [5:0]   read_ptr,
-  output logic         tail_close_valid,
-  output logic [47:0]  tail_close_data,
-  output logic [7:0]   tail_flow,
-  output logic [10:0]  tail_oldest,
+  output logic         release_error,
+  output logic [7:0]   release_flow,
+  output logic [10:0]  release_oldest,
 
   output logic         nearly_full,
   output logic         empty
@@ -71,16 +85,21 @@ module rsc_frame_queue (
   logic [5:0]  last_beat_bytes [32];
   logic        mac_error [32];
   logic        sof_error [32];
+  logic        error_owed [32];
   logic [5:0]  fill;
 
   // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 6'd0;
+      done_ptr <= 6'd0;
       read_ptr <= 6'd0;
     end else begin
       if (alloc) begin
         write_ptr <= write_ptr + 6'd1;
+      end
+      if (complete_entry) begin
+        done_ptr <= done_ptr + 6'd1;
       end
       if (release_entry) begin
         read_ptr <= read_ptr + 6'd1;
@@ -155,13 +174,33 @@ module rsc_frame_queue (
   assign head_mac_error = mac_error[head_ptr[4:0]];
   assign head_sof_error = sof_error[head_ptr[4:0]];
 
-  // oldest entry
-  assign tail_close_valid = close_valid[read_ptr[4:0]];
+  // oldest entry not completed
+  assign tail_close_valid = close_valid[done_ptr[4:0]];
   // A packet only ever closes its own flow's batch, so the close word takes its flow field
   // from the decision instead of a second copy.
-  assign tail_close_data = {close_data[read_ptr[4:0]], flow[read_ptr[4:0]]};
-  assign tail_flow = flow[read_ptr[4:0]];
-  assign tail_oldest = oldest[read_ptr[4:0]];
+  assign tail_close_data = {close_data[done_ptr[4:0]], flow[done_ptr[4:0]]};
+
+  // owed error closes
+  // A close that leaves egress with the oldest slot of an owed error close has closed that
+  // error close's batch, so we drop the error close before the host can reuse the slot.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 32; i++) begin
+      if (!rst_n) begin
+        error_owed[i] <= 1'b0;
+      end else if (complete_entry && complete_error && (done_ptr[4:0] == 5'(i))) begin
+        error_owed[i] <= 1'b1;
+      end else if ((release_entry && (read_ptr[4:0] == 5'(i))) ||
+                   (moot_op && (oldest[i] == moot_op_oldest)) ||
+                   (moot_done && (oldest[i] == moot_done_oldest))) begin
+        error_owed[i] <= 1'b0;
+      end
+    end
+  end
+
+  // oldest entry
+  assign release_error = error_owed[read_ptr[4:0]];
+  assign release_flow = flow[read_ptr[4:0]];
+  assign release_oldest = oldest[read_ptr[4:0]];
 
   // At most two more frames start after rx_tready falls.
   assign fill = write_ptr - read_ptr;

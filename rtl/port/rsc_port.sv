@@ -86,6 +86,16 @@ module rsc_port (
   // frame queue
   logic [5:0]   fq_write_ptr;
   logic [5:0]   fq_read_ptr;
+  logic [5:0]   fq_done_ptr;
+  logic         fq_complete;
+  logic         fq_complete_error;
+  logic         fq_moot_op;
+  logic [10:0]  fq_moot_op_oldest;
+  logic         fq_moot_done;
+  logic [10:0]  fq_moot_done_oldest;
+  logic         fq_release_error;
+  logic [7:0]   fq_release_flow;
+  logic [10:0]  fq_release_oldest;
   logic         fq_alloc;
   logic         fq_end_valid;
   logic [4:0]   fq_end_tag;
@@ -113,8 +123,6 @@ module rsc_port (
   logic         head_sof_error;
   logic         tail_close_valid;
   logic [47:0]  tail_close_data;
-  logic [7:0]   tail_flow;
-  logic [10:0]  tail_oldest;
 
   // header issue and decisions
   logic         hdr_valid;
@@ -290,12 +298,20 @@ module rsc_port (
     .head_last_beat_bytes(head_last_beat_bytes),
     .head_mac_error(head_mac_error),
     .head_sof_error(head_sof_error),
-    .release_entry(fq_release),
-    .read_ptr(fq_read_ptr),
+    .complete_entry(fq_complete),
+    .complete_error(fq_complete_error),
+    .done_ptr(fq_done_ptr),
     .tail_close_valid(tail_close_valid),
     .tail_close_data(tail_close_data),
-    .tail_flow(tail_flow),
-    .tail_oldest(tail_oldest),
+    .moot_op(fq_moot_op),
+    .moot_op_oldest(fq_moot_op_oldest),
+    .moot_done(fq_moot_done),
+    .moot_done_oldest(fq_moot_done_oldest),
+    .release_entry(fq_release),
+    .read_ptr(fq_read_ptr),
+    .release_error(fq_release_error),
+    .release_flow(fq_release_flow),
+    .release_oldest(fq_release_oldest),
     .nearly_full(fq_nearly_full),
     .empty(fq_empty)
   );
@@ -304,6 +320,7 @@ module rsc_port (
     .clk(gclk),
     .rst_n(core_rst_n),
     .fq_write_ptr(fq_write_ptr),
+    .fq_done_ptr(fq_done_ptr),
     .fq_read_ptr(fq_read_ptr),
     .head_ptr(head_ptr),
     .head_decided(head_decided),
@@ -316,11 +333,18 @@ module rsc_port (
     .head_last_beat_bytes(head_last_beat_bytes),
     .head_mac_error(head_mac_error),
     .head_sof_error(head_sof_error),
-    .fq_release(fq_release),
+    .fq_complete(fq_complete),
+    .fq_complete_error(fq_complete_error),
     .tail_close_valid(tail_close_valid),
     .tail_close_data(tail_close_data),
-    .tail_flow(tail_flow),
-    .tail_oldest(tail_oldest),
+    .fq_moot_op(fq_moot_op),
+    .fq_moot_op_oldest(fq_moot_op_oldest),
+    .fq_moot_done(fq_moot_done),
+    .fq_moot_done_oldest(fq_moot_done_oldest),
+    .fq_release(fq_release),
+    .release_error(fq_release_error),
+    .release_flow(fq_release_flow),
+    .release_oldest(fq_release_oldest),
     .dl_write_ptr(dl_write_ptr),
     .dl_read_ptr(dl_read_ptr),
     .dl_read(dl_read),
