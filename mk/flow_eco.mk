@@ -9,10 +9,14 @@ ECO_BASE := $(call results,rsc_port)
 ECO_CORES := 11
 
 # Flat timing found hold 3 ps worse inside a partition than the partition
-# alone (run 026, +6.0 against +3.0 ps), so the ECO repairs hold to 6 ps.
+# alone (run 026, +6.0 against +3.0 ps), so the ECO repairs hold to 6 ps,
+# by threshold swaps. Buffers, which must be routed, are added only where
+# hold still misses: in run 032 two of them by the crowded receive pins
+# left 323 routing markers that the router did not clear.
 PORT_ECO_HOLD_MARGIN := 6
+PORT_ECO_HOLD_BUFFER_MARGIN := 0
 
-$(eval $(call stage_inputs,rsc_port,eco,flow/rsc_port/eco_clock.tcl flow/common/clock_arrival.tcl flow/common/eco_timing.tcl flow/common/eco_route.tcl flow/common/eco_constraints.tcl flow/common/open_design.tcl flow/common/report_corners.tcl,final,'ECO_CORES=$(ECO_CORES) HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN)'))
+$(eval $(call stage_inputs,rsc_port,eco,flow/rsc_port/eco_clock.tcl flow/common/clock_arrival.tcl flow/common/eco_timing.tcl flow/common/eco_route.tcl flow/common/eco_constraints.tcl flow/common/open_design.tcl flow/common/report_corners.tcl,final,'ECO_CORES=$(ECO_CORES) HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN) HOLD_BUFFER_MARGIN=$(PORT_ECO_HOLD_BUFFER_MARGIN)'))
 
 # The ECO works in place: the routed result is kept as 6_final_pre_eco.*,
 # copied again whenever the final stage has run since, and the ECO always
@@ -32,7 +36,8 @@ $(FLOW_BUILD)/rsc_port/stamps/eco.done: $(FLOW_BUILD)/rsc_port/stamps/eco.inputs
 		RSC_ECO_SDC_OUT=$(ECO_BASE)/5_4_eco_routed.sdc
 	$(call orfs,rsc_port,$(ECO_CORES)) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		RSC_DATABASE=$(ECO_BASE)/5_4_eco_clock.odb RSC_ECO_SDC=$(ECO_BASE)/5_4_eco_routed.sdc \
-		RSC_ECO_SPEF=$(ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN)
+		RSC_ECO_SPEF=$(ECO_BASE)/5_4_eco_clock.spef RSC_ECO_SETUP_MARGIN=5 RSC_ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN) \
+		RSC_ECO_HOLD_BUFFER_MARGIN=$(PORT_ECO_HOLD_BUFFER_MARGIN)
 	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_BASE)/6_final.sdc
 	$(call orfs,rsc_port,$(ECO_CORES)) do-6_report do-gds
 	touch $@

@@ -7,7 +7,13 @@
 # named pin's net are taken out and the route is run again, three times at
 # most. The pin names come from the run's log, which the flow writes as the
 # tool prints.
-proc eco_detailed_route {log report} {
+#
+# A stopped pass leaves the wires that it had already made. In run 032 the
+# partition's timing ECO stopped 60% into its first pass with 1,932
+# markers, and the second attempt, routing on top of them, started at 5,181
+# and still had 1,952 after 13 passes. The wires of the ECO's own nets
+# (eco_nets, a dict of name and net) are therefore taken out again as well.
+proc eco_detailed_route {log report {eco_nets {}}} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set start [file size $log]
@@ -35,7 +41,7 @@ proc eco_detailed_route {log report} {
         if {[dict size $nets] == 0} {
             error "eco route: DRT-1231 without a pin name in $log"
         }
-        dict for {name net} $nets {
+        dict for {name net} [dict merge $eco_nets $nets] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }

@@ -21,6 +21,42 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# A threshold swap changes only the implant layers of a cell: the kit's
+# three flavours of every cell have the same outline and the same pin and
+# obstruction shapes on every routing and cut layer. Such a cell keeps its
+# place and wires. In run 032 the wires of 14 swapped cells and of their
+# neighbours, sent back to the router, still held 1,952 markers after 13
+# passes in the partition's crowded receive corner.
+set ::eco_layouts {}
+proc master_layout {master} {
+    set name [$master getName]
+    if {![dict exists $::eco_layouts $name]} {
+        set shapes [list [$master getWidth] [$master getHeight]]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach box [$master getObstructions] {
+            if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set ::eco_layouts $name [lsort $shapes]
+    }
+    return [dict get $::eco_layouts $name]
+}
+proc same_layout {inst old_master} {
+    set master [$inst getMaster]
+    if {[$master getName] eq $old_master} {
+        return 1
+    }
+    return [expr {[master_layout $master] eq [master_layout [[ord::get_db] findMaster $old_master]]}]
+}
+
 # Flops and clock gates keep their masters. A new master reroutes the cell's
 # clock leaf and scan nets, and in run 023 a threshold swap of one flop sent
 # its leaf net, its scan enable (24 sinks) and five more nets back to the
@@ -62,16 +98,79 @@ repair_design -verbose
 # only sizing, threshold swaps and new buffers are allowed.
 repair_timing -setup -setup_margin $::env(RSC_ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+# Hold is taken from threshold swaps first. A cell moved to the slowest
+# flavour keeps its place and wires, while a hold buffer must be placed and
+# routed: in run 032 two hold buffers by the partition's crowded receive
+# pins left 323 markers that 64 passes did not clear. A swap is kept only
+# while setup through the cell stays at its margin, or where it was if that
+# is lower.
+proc setup_through {pin} {
+    set paths [find_timing_paths -path_delay max -corner slow -through $pin]
+    if {[llength $paths] == 0} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+proc hold_through {pin} {
+    set paths [find_timing_paths -path_delay min -corner fast -through $pin]
+    if {[llength $paths] == 0} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+# The paths go stale once a cell changes, so the cells are listed first.
+set candidates {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $::env(RSC_ECO_HOLD_MARGIN)] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[get_property $pin direction] ne "output" || [llength $cell] == 0} {
+            continue
+        }
+        set ref [get_property $cell ref_name]
+        if {![dict exists $barred $ref] && [regexp {^(.*_ASAP7_75t_)(L|SL)$} $ref]} {
+            lappend candidates $cell $pin
+        }
+    }
+}
+set hold_swaps 0
+foreach {cell pin} $candidates {
+    set ref [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $ref -> base flavour] || [hold_through $pin] >= $::env(RSC_ECO_HOLD_MARGIN)} {
+        continue
+    }
+    set slower [get_lib_cells -quiet */${base}R]
+    if {[llength $slower] == 0} {
+        continue
+    }
+    set floor [expr {min($::env(RSC_ECO_SETUP_MARGIN), [setup_through $pin])}]
+    replace_cell $cell [lindex $slower 0]
+    if {[setup_through $pin] < $floor} {
+        replace_cell $cell [lindex [get_lib_cells */$ref] 0]
+    } else {
+        incr hold_swaps
+    }
+}
+puts "eco: $hold_swaps cells moved to the slowest threshold for hold"
+source $::env(RSC_FLOW_DIR)/common/report_corners.tcl
+
 # Hold is repaired only where it misses: the flow's margin, asked again
 # here, buys a few hundred buffers on a database that already meets hold.
-repair_timing -hold -hold_margin $::env(RSC_ECO_HOLD_MARGIN) -setup_margin 0 \
+# A level may ask buffers for a smaller margin than the swaps
+# (RSC_ECO_HOLD_BUFFER_MARGIN).
+set buffer_margin $::env(RSC_ECO_HOLD_MARGIN)
+if {[info exists ::env(RSC_ECO_HOLD_BUFFER_MARGIN)]} {
+    set buffer_margin $::env(RSC_ECO_HOLD_BUFFER_MARGIN)
+}
+repair_timing -hold -hold_margin $buffer_margin -setup_margin 0 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 # Only new and resized cells may move: every other cell is locked while
 # they are legalised, and placed again after.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $placed $name] && [same_layout $inst [lindex [dict get $placed $name] 0]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -90,7 +189,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name]} {
         lassign [dict get $placed $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        if {[same_layout $inst $master] && $location eq [$inst getLocation]} {
             continue
         }
     }
@@ -111,7 +210,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name]} {
         lassign [dict get $placed $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        if {[same_layout $inst $master] && $location eq [$inst getLocation]} {
             continue
         }
     }
@@ -198,8 +297,13 @@ foreach net [$block getNets] {
     incr ndr_nets
 }
 puts "eco: non-default rule taken off $ndr_nets untouched clock nets"
-# Markers are reported after every pass.
-eco_detailed_route $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log $::env(REPORTS_DIR)/5_route_drc.rpt
+# Markers are reported after every pass. With no net to route, the router
+# is not run: read back, the partition of run 032 raised 131 markers and a
+# pin-access stop (DRT-1231) on wires that its own route had left clean,
+# and cleared them only to 323 after 64 passes.
+if {[dict size $nets] > 0} {
+    eco_detailed_route $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log $::env(REPORTS_DIR)/5_route_drc.rpt $nets
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

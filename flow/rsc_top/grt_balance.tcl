@@ -24,8 +24,11 @@ set clock clk
 
 # With the register groups' and repeaters' 500 clock buffers, the stock 25%
 # reduction of every layer left 4 overflows on M2 and M4 at 15% usage
-# (run 018), and the router asked for 16%.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+# (run 018), and the router asked for 16%. In run 033, with 3,090 hold
+# buffers from the tree, 0.20 left 16 overflows at 14.4% usage and 0.15 left
+# 4, all in three cells by the rx0 pins at the south edge, where the router
+# asked for 9%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.08
 
 if {!$report_only} {
     set_propagated_clock [all_clocks]
