@@ -80,3 +80,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,2026-12-26,rsc_port,eco,2.0,0.0,6.6,0,0,,clock step took 2 buffers out (DRT-1231 retried once); 16 resized; 4 hold buffers; signoff PASS 27 (setup +1.7 ps SS; hold +6.6 ps FF); correlation fails both (slack 81.5%; RC M2 M3 M6)
 031,2026-12-26,rsc_top,final,-38.7,,-20.4,0,0,,on run 030's views (flow): port latency 366.8 ps at SS
 031,2026-12-26,rsc_top,eco,8.9,0.0,0.8,0,0,,clock ECO 7 buffers at partition pins and 24 out above late port registers; timing ECO 189 hold buffers (a try with a 0.90 early derate on the views left 624 markers and was dropped); signoff setup +8.9 ps SS hold +0.8 ps FF port skew 39.5 ps at FF; fails only on the stale port skew pending row and mutants open; flat timing -23.4/-7.1 ps; correlation misses
+032,2026-12-26,rsc_port,route,-46.5,,-3.1,0,0,,RTL 0b7c72d (owed error closes in the frame queue): 36018 logic cells; 10565 flops; 2964 hold buffers at CTS; GRT -56.9 ps; DRT 1 h 17 min
+032,2026-12-26,rsc_port,eco,5.8,0.0,0.3,0,,,15 threshold swaps and nothing routed (two earlier ECO routes stuck at 1952 and 323 markers); signoff FAIL: 29 nets open by the receive pins (routing and LVS), hold -18.8 ps FF on one of them; not finished
+033,2026-12-26,rsc_top,cts,-42.3,,9.6,,,,on run 032's routed views before its ECO; 3090 hold buffers (9166 and GRT overflow 4109 on the 4_cts views)
+033,2026-12-26,rsc_top,global_route,-31.5,,9.5,0,,,layer adjustment 0.08 (0.20 left 16 overflows and 0.15 left 4); 798 hold buffers; detailed route started; final and ECO not run since the partition did not finish

@@ -12,9 +12,14 @@ ring. It is built in SystemVerilog for ASAP7 at 1.06 GHz (943 ps at SS).
 ![rsc_top routed in run 031: four partitions, the top's strip above them, SRAMs at the sides](runs/rsc_top_routed.png)
 
 The design is **not signed off**. RTL freeze was declared at commit
-258c574, and commits 2e146b6, 852fd2c, d91fb6c and 45aa4cf changed the RTL
-since; their messages give the reason for each change. Both levels are
-laid out on the RTL of commit 45aa4cf. The partition, `rsc_port`, passes
+258c574, and commits 2e146b6, 852fd2c, d91fb6c, 45aa4cf and 0b7c72d
+changed the RTL since; their messages give the reason for each change.
+**The RTL of commit 0b7c72d, which mends a hang of the port behind a
+stalled host-write stream, is not laid out.** Its partition (run 032)
+routed with 29 open nets by the receive ports and fails `signoff`, and
+the top (run 033) was stopped in detailed routing. The last finished
+layout is of the RTL of commit 45aa4cf, recorded at commit ea617ea, and
+the figures below are from it. The partition, `rsc_port`, passes
 `signoff` (27 checks, SIGNOFF PASS) with setup at SS +1.7 ps and hold at
 FF +6.6 ps (run 030). The top, `rsc_top`, keeps the routing of run 028,
 whose partition LEF run 030 left unchanged, and its clock and timing ECO
@@ -59,24 +64,29 @@ timing reads both levels' netlists and SPEF.
 | RC correlation | 5% on every signal layer | misses. rsc_port: M6 -9.6% (M2 and M3 within 5% but not by two standard errors); rsc_top: M2 to M7 off by 4.6% to 23.2% in C; R within 1.0% at both levels | runs 030, 031 |
 | Post-CTS slack correlation | 40 ps on 90% of the 200 worst | misses. rsc_port 81.5%, post-CTS 17.2 ps optimistic at the median; rsc_top 53.5%, 22.4 ps | runs 030, 031 |
 
-On the present RTL the bench's twelve runs pass at both levels, and
-`signoff`'s coverage check (90% of lines and branches) passes at the top
-(runs 030 and 031). The checks added with commit c3f497f fail on the RTL
-of commit f03673a: the `errors` run's bad-frame phase finds `rx0_tready`
+On the RTL of commit 0b7c72d the bench's twelve runs pass at both levels
+(`signoff run --only lock,design,bench`), and `signoff`'s coverage check
+(90% of lines and branches) passes at the top. The checks added with
+commit c3f497f fail on the RTL of commit f03673a: the `errors` run's bad-frame phase finds `rx0_tready`
 low for 2,353 cycles, and the `install` and `sweeper` runs find an
 `INSTALL` answered 274 and 288 ring cycles after its request. The
-`errors` run's last phase fills the error close table on every port
-(commit 68dbdd8). The ring and partition unit tests (`tb/unit/`, outside
-CI) check the new install rules directly (commit c2c28a2). Mutants at the
-top catch 23 of 30 over all modules (85% needed, open: no survivor changes
-the ports, see `tb/pending`) and 18 of 20 in control logic; the
-partition's pass (90%, run 030). `make model` and `make model-faults`
-pass (commit a79225e).
+`errors` run fills the error close table on every port (commit 68dbdd8),
+and its last phases hold a host-write stream while batches age or bad
+frames of many batches wait behind it (commit eeb1ff9). On the RTL of
+commit ea617ea those phases hang all three ports they use (0 of 36, 0 of
+38 and 1 of 32 completions after the hold); on commit 0b7c72d every batch
+completes and the port goes on. The ring and partition unit tests
+(`tb/unit/`, outside CI) check the new install rules directly (commit c2c28a2). Mutants at the
+top catch 23 of 30 over all modules on commit 0b7c72d (85% needed, open:
+no survivor changes the ports, see `tb/pending`) and 18 of 20 in control
+logic; the partition's pass on commit 0b7c72d (27 of 30 and 19 of 20,
+in run 032's sign-off). `make model` and `make model-faults` pass on commit
+0b7c72d (slot life cycle 1,286,001 states in 156 s).
 
 On run 030's partition the project's own `make targets-rsc_port`, `make
 scan-sim-rsc_port` (5 chains), `make idle-power-rsc_port` and `make
 views-rsc_port` pass, and `make correlation-rsc_port` fails on both
-figures. On the present RTL `make xcheck` passes (no control output
+figures. On commit 0b7c72d `make xcheck` passes (no control output
 unknown after reset, Icarus). On run 031's top `make targets-rsc_top`,
 `make scan-sim-rsc_top` (23 chains), `make idle-power-rsc_top` and `make
 views-rsc_top` pass; `make flat-timing` misses in the func mode (setup
@@ -130,17 +140,30 @@ planted in them, each of which must be found (outside CI; they need rumur).
 Misses stand in `tb/pending` with their figures (signoff reads one list).
 Besides those:
 
-- A hang is possible in the partition's egress, found by reasoning and
-  not shown by a test or a model. Installs and sweeper visits that close
-  batches may hold 15 of the 16 op-close entries while their closes wait
-  behind frames at egress (a host-write stall at `SWEEP` 1 does this). If
-  six bad batched frames of open batches then reach egress ahead of them,
-  the first error close takes the last entry, the next four fill the error
-  close table without an entry to issue with, and the sixth bad frame
-  waits for table room that never comes, while the op closes wait for that
-  frame. The design of commit f03673a, with one error close at a time,
-  hangs the same way with three such frames. The Murphi model leaves the
-  op-close FIFO out. No mend is in this design.
+- The RTL of commit 0b7c72d is not laid out. Its partition (run 032)
+  routed to 0 markers but left 29 nets open in its south-west corner,
+  among the receive ports' input and hold buffers (x 18 to 37 um, y 1 to
+  12 um), so `signoff` fails routing, LVS, parasitics and hold (-18.8 ps
+  at FF on one of the open nets). Every ECO route met a pin-access stop
+  and markers it could not clear in the same corner. The top (run 033)
+  was stopped in detailed routing, its final stage and ECOs not run. The
+  figures in this README are of the RTL of commit 45aa4cf (runs 030 and
+  031, recorded at commit ea617ea). The next step is a clean route of the
+  receive corner, then the partition's ECO, the top from its tree step,
+  and sign-off at both levels.
+- The slot life cycle model holds one error close table entry and one owed
+  error close per partition (commit 0b7c72d), because a table of two with
+  an owed error close did not finish within the model's time limit. It no
+  longer has two issued error closes in the pipeline at once. Like the
+  context pipeline's model, it leaves the op-close FIFO out, so the hang
+  mended in commit 0b7c72d is shown by the bench's `errors` run and not by
+  a model.
+- While a host-write stream is held, sweeper visits wait for op-close
+  entries as well as for the decision stage, so a batch can close later
+  than 3 to 4 sweeps after its last segment (about 4.8 sweeps in the
+  `errors` run's `SWEEP` 16 phase: 19,729 cycles from the last aged
+  batch's segment to its completion). The interface does not state this
+  case.
 - Both correlation figures miss at both levels (runs 030 and 031,
   `tb/pending`). The per-layer fits move from layout to layout (the
   partition's M5 missed by 6.4% in run 029 and lies within 1% in run 030,
@@ -181,7 +204,13 @@ Besides those:
   on.
 - The ECO scripts run in the flow: the partition's clock step took two
   buffers out in run 030, and the top's clock ECO and both timing rounds
-  acted in run 031. No ECO script or patch is left outside the flow.
+  acted in run 031. No ECO script or patch is left outside the flow. The
+  timing ECO's threshold-swap hold repair and its skipped route when no
+  net changes (commit 0abe3f6) acted in run 032 only; the top's ECO has
+  not run with them.
+- Views written from the partition's clock-tree database (`4_cts`) gave
+  the top's tree step 9,166 hold buffers and a global route with 4,109
+  overflows (run 033), so the top's tree needs the routed partition.
 - The top's own `clk` scan chains hold about 3,700 flops against about
   2,530 in a partition chain, so they set the shift length.
 - `signoff` problems met: `read_spef -path` loses boundary nets (flat timing
