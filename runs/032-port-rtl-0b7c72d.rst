@@ -85,10 +85,14 @@ and the markers that it could not clear lie in the same corner, so the
 router most likely found no access to some pins there and left their nets
 open without counting a marker. Run 030 routed the same pins and core
 clean at 54.3% utilisation; the mend's 1,342 cells took it to 55.4%.
-Bench, coverage, gate simulation, equivalence, crossings, clocks,
-electrical, grid, placement and DRC (42 of the die's 208 windows) passed,
-and mutants caught 27 of 30 and 19 of 20 in control logic. IR and power
-had not finished when the run was recorded.
+The verdict was ``SIGNOFF FAIL rsc_port (not signed off): 23 passed;
+failed: routing, lvs, parasitics, slack``. Setup at SS was +6.5 ps,
+power 28.52 mW (28.49 in run 030). Bench, coverage, gate simulation,
+equivalence, crossings, clocks, electrical, grid, placement, power, IR
+and DRC (42 of the die's 208 windows) passed, and mutants caught 27 of 30
+and 19 of 20 in control logic. The four misses stand in ``tb/pending``;
+the figures were not kept in ``runs/signoff.csv``, which still holds run
+030's.
 
 ``make correlation-rsc_port`` on the same database, for reference only
 since the layout is not finished: 164 of 200 endpoints within 40 ps
