@@ -80,11 +80,15 @@ markers, yet 29 signal nets are open, all within x 18 to 37 um and y 1 to
             fail hold/func/FF: -0.018809 ns (at least 0), rx_tdata[129] to dl_write_data[129]$_DFF_P_/D
 
 The hold miss lies on one of the open nets, whose parasitics are partial.
-The pin-access stop that every ECO route met (``close_data[22][13]/SE``)
-and the markers that it could not clear lie in the same corner, so the
-router most likely found no access to some pins there and left their nets
-open without counting a marker. Run 030 routed the same pins and core
-clean at 54.3% utilisation; the mend's 1,342 cells took it to 55.4%.
+The open nets end on hold buffers in the lowest rows (``hold13729`` at
+x 18.1, y 1.9 um, 15 um west of its port ``rx_tdata[76]`` on the south
+edge). Most markers that the ECO routes could not clear lie in the same
+corner; the pin-access stop that every ECO route met
+(``close_data[22][13]/SE``, at x 71.6, y 98.6 um) and the rest lie near
+the top edge. The router most likely found no access to some pins and
+left their nets open without counting a marker. Run 030 routed the same
+pins and core clean at 54.3% utilisation; the mend's 1,342 cells took it
+to 55.4%.
 The verdict was ``SIGNOFF FAIL rsc_port (not signed off): 23 passed;
 failed: routing, lvs, parasitics, slack``. Setup at SS was +6.5 ps,
 power 28.52 mW (28.49 in run 030). Bench, coverage, gate simulation,

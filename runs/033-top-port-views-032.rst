@@ -46,8 +46,8 @@ global route, 0.08        -31.5 ps     +9.5 ps      overflow 0, 798 hold buffers
 The overflows sat at x 59.9 to 60.4 um and y 1.1 to 2.9 um, among the
 rx0 input nets at the south edge, and the router asked for a layer
 adjustment of 9%, so ``grt_balance.tcl`` now sets 0.08 (commit 0abe3f6).
-Detailed routing started from there (17,262 markers after its first pass
-and 2,663 after its second).
+Detailed routing started from there (17,262 markers after its first pass,
+2,663 after its second and 1,964 after its third) and was stopped then.
 
 The partition of run 032 did not finish (29 open nets), so the top's
 final stage, its ECOs and sign-off were not run on this layout, and the

@@ -108,8 +108,8 @@ on both levels (with `coverage,mutants` at the top, whose RTL holds the
 partition's), the partition's flow through global placement with its
 constraint, supply, macro and floorplan checks (`make ci-flow`), and
 `signoff run --early` on both levels. `.ci/run` calls it; on a clean
-clone of commit f32ce21 it took 23 minutes at low priority beside the
-top's ECO.
+clone of commit 09f0502 it took 30 minutes at low priority, beside the
+top's detailed route for its first 17.
 `make model` runs the two Murphi models and `make model-faults` the faults
 planted in them, each of which must be found (outside CI; they need rumur).
 
@@ -144,8 +144,8 @@ Besides those:
   routed to 0 markers but left 29 nets open in its south-west corner,
   among the receive ports' input and hold buffers (x 18 to 37 um, y 1 to
   12 um), so `signoff` fails routing, LVS, parasitics and hold (-18.8 ps
-  at FF on one of the open nets). Every ECO route met a pin-access stop
-  and markers it could not clear in the same corner. The top (run 033)
+  at FF on one of the open nets). Every ECO route left markers there that
+  it could not clear. The top (run 033)
   was stopped in detailed routing, its final stage and ECOs not run. The
   figures in this README are of the RTL of commit 45aa4cf (runs 030 and
   031, recorded at commit ea617ea). The next step is a clean route of the
